@@ -1,0 +1,215 @@
+Sculpin-HSR design review
+=========================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each hunted one kind of fault: ordinary operation,
+limits and mode changes, or budgets. All thirteen findings were rated serious,
+and the plan was fixed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 14 24 7 26 25
+
+   * -
+     - finding
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - R1
+     - The beat could not hold its fields.
+     - The gradients, one view's constants and the tag already fill the
+       352-bit primitive. With the depth function, flags and drain command
+       added, each 320-bit beat needed about 355 bits.
+     - serious
+     - The gradients are sent once. Beat 0 carries them with the tag, depth
+       function, clear depth and flags and is held in the tile. Beat 1
+       carries the constants of both views. The beat word is 293 bits.
+     - Elaboration assertion on the packed beat width. Tile bench, fields
+       run.
+   * - R2
+     - The throughput target left out the partial screen tiles at the frame
+       edge.
+     - 3,000 pixels are 187.5 screen tiles, so a frame has 188 x 188 slots.
+       At 266 cycles a screen tile the frame rate is 119.66 Hz, yet a goal of
+       1,920 pixel-views per 1,000 cycles still passed.
+     - serious
+     - 265 cycles a screen tile, and a goal of 1,931 pixel-views per 1,000
+       cycles.
+     - Top bench, workload run, ``bench_pixel_views_per_kcycle`` in the
+       sign-off goals.
+   * - R3
+     - Reserving tag 1023 to mark an empty pixel-view drops a legal
+       primitive.
+     - A nearest primitive with tag 1023 wins every pixel-view. No entry is
+       sent for it, and the primitive it hides is lost as well.
+     - serious
+     - A coverage bit for each pixel-view in the tile and the drain buffer,
+       a 70-bit drain word, and 2 x 2 x 256 coverage flops beside the
+       planes. All 1,024 tags are legal.
+     - Top bench, edges run (tag 1023 alone and in front of another
+       primitive).
+   * - R4
+     - The view offset was applied to view 0 as well.
+     - Offsets +4 and -4 with ``A = 1`` and ``C = -6``: view 0 covered
+       ``x >= 2`` instead of ``x >= 6``.
+     - serious
+     - View-0 constants pass through unchanged. View 1 takes ``C + A *
+       (VIEW_OFFSET1 - VIEW_OFFSET0)``.
+     - Top bench, edges run (non-zero view-0 offset).
+   * - R5
+     - The power workload was not the peak.
+     - With 60 primitives a screen tile the tiles idled 7 to 10% of cycles,
+       so the 1.25 x IR margin was really about 1.13 x.
+     - serious
+     - A workload of 64 primitives a screen tile, whose raster time equals
+       the drain, keeps the tiles at least 96% busy. One run gives both the
+       throughput and the power.
+     - Top and tile benches, workload runs. The tile busy share is given in
+       the run record.
+   * - R6
+     - Register-to-core paths fail hold in the test modes.
+     - Both domains run on ``scan_clk0`` through separate muxes and trees.
+       About 200 ps of skew gives about -180 ps of hold at FF on some 42
+       endpoints, which a flow that repairs func only never sees.
+     - serious
+     - The flow's repair constraints leave ``test_mode`` and ``scan_en``
+       free. The register domain's flops are kept on a chain of their own.
+     - Sign-off slack check, hold at FF in shift and capture from
+       ``hsr_regs`` to the core.
+   * - R7
+     - ``scan_en`` was held by case analysis in every mode.
+     - Its fanout to every scan flop and clock gate was never timed, and
+       gated registers got no clock edge in the flow's shift timing.
+     - serious
+     - ``scan_en`` is a timed input in capture with the 1.0 ns budget, held
+       only in func and shift, and left free in the flow.
+     - Sign-off slack check in capture at SS, and its constrained check.
+   * - R8
+     - An empty screen tile drained the previous one.
+     - Screen tile s, then s + 1 with no primitive. Nothing cleared the held
+       registers, so s was dispatched twice.
+     - serious
+     - An empty screen tile is one transfer with ``empty`` and ``last`` set.
+       It runs as a first primitive that covers nothing, so every
+       pixel-view is cleared before its drain.
+     - Top bench, edges run (full, empty, full) and resets run (from a
+       random start).
+   * - R9
+     - Shift gave functional paths between copies 550 ps.
+     - SDFH's D arcs have no condition, so drain paths from copy 3 to copy 0
+       (about 500 ps) were timed against 625 ps less 75 ps. The copies also
+       looked unrelated to the crossings check.
+     - serious
+     - A setup-only false path between different copies in shift, with its
+       reason. The copies are declared as related clocks.
+     - Sign-off slack check in shift at SS and crossings check. Scan balance
+       script (no chain across copies).
+   * - R10
+     - The centre channel carried the spine twice.
+     - A spine stage between rows 1 and 2 fed rows 0 and 1 back down, which
+       is 644 wires in the 641 vertical tracks of a 10 um channel.
+     - serious
+     - One spine register at the foot of the channel drives all eight tiles.
+       Its 295 wires run up once, about 350 um, buffered, at most 200 ps at
+       SS.
+     - Top global route with the spine placed, no overflow in the channel.
+       Sign-off routing check.
+   * - R11
+     - Nothing owned the tile boundary.
+     - The tile had no port delays, so the early run and CI failed on
+       unconstrained paths. A tile clocked about 85 ps after the top's flops
+       missed hold on about 2,576 spine endpoints.
+     - serious
+     - The tile's port budgets are derived from the top's floorplan and set
+       in the tile's own constraints. The top's tree reaches each tile's clock
+       pin early by the tile's insertion delay.
+     - ``signoff run --early`` on ``hsr_tile``. Flat timing script at FF in
+       all three modes. Insertion delay script.
+   * - R12
+     - The plane row broke the top's IR share.
+     - Each plane draws 4 mW in 375 um2 (10.7 W/mm2). Two planes on one bump
+       read about 3.3% at 1 x against a 1.9% share.
+     - serious
+     - Dense M8 and M9 over the south strip, M5 straps over the planes, and
+       the planes spread across the bumps. The split was set again to 2.1%
+       for the top and 0.3% for the tile.
+     - Sign-off IR check on the top with the bumps as sources, read at the
+       plane pins. Shift IR script.
+   * - R13
+     - The tile area left out the scan swap.
+     - Swapping 6,400 flops to SDFHx1 adds 467 um2, so a 61 x 85 um tile
+       would be 69% full before taps and the clock tree.
+     - serious
+     - The tile is sized from the scan-swapped area, 65.5 x 91.8 um, and the
+       die is about 160 x 430 um.
+     - Utilization and floorplan rules scripts on the placed, scan-swapped
+       tile.
+
+Second review
+-------------
+
+A second review of the plan found five more cases. The status column gives
+where each stands now.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 16 26 22 16 16
+
+   * -
+     - finding
+     - failing case
+     - fix
+     - status
+     - covered by
+   * - S1
+     - Nothing at the ports marked an empty screen tile.
+     - Screen tile 11 has no primitive, and the host has no way to send it.
+       Screen tile 12's primitives are then resolved in its place.
+     - ``last`` and ``empty`` flags in the primitive word. An empty screen
+       tile is one transfer with both set.
+     - Fixed in the specification and in ``hsr_pkg``. Test
+       planned.
+     - Top bench, edges run (an empty screen tile between full ones).
+   * - S2
+     - Dispatch entries could not be tied to a screen tile.
+     - An entry for quad 5 followed by one for quad 9 reads the same whether
+       they are two screen tiles with one quad each, or one screen tile with
+       both quads followed by an empty one.
+     - One end marker per screen tile, and a sequence field in every entry
+       and marker.
+     - Fixed in the specification. Test planned.
+     - Top bench, edges run.
+   * - S3
+     - The clock latency of the top's output registers uses up the 445 ps
+       output budget once both levels have clock trees.
+     - From the ``clk`` port edge only 417 ps remain for latency,
+       clock-to-output and the path to the pin, and a full core tree takes
+       most of that.
+     - The dispatch and depth output registers are clocked from an early
+       branch near the clock mux.
+     - Open. The rule is in the plan. Timing after clock tree synthesis has
+       not been run.
+     - Sign-off port budgets at SS after the tree. Skew script.
+   * - S4
+     - The change from staggered shift to aligned capture was neither
+       constrained nor specified.
+     - If ``scan_en`` falls before copy 3's last shift edge, that copy loads
+       functional data in place of its last scan bit. A capture edge less
+       than a period after that edge shortens the paths between copies.
+     - The sequence in the plan: all copies stop after the last staggered
+       edge, ``scan_en`` then changes, and the first aligned capture edge
+       comes at least one full period after both.
+     - Rule in the plan. Simulation on the scan-inserted netlist planned,
+       not yet run.
+     - Shift-to-capture simulation on the scan-inserted netlist.
+   * - S5
+     - A register write could change a primitive accepted before it.
+     - A primitive waiting in the input or setup stages reaches
+       ``hsr_setup`` after a ``DEPTH_FUNC`` write lands, and is resolved with
+       the new function.
+     - Offsets, depth function and clear depth are sampled at acceptance and
+       carried with the primitive. A write is acknowledged only after the
+       core has taken it.
+     - Fixed in the specification. Test planned.
+     - Top bench, regs run.
