@@ -352,17 +352,23 @@ the reset to the tiles, and the tile pipeline whose tokens must be dropped
 before the control leaves reset. The register minimum covers two synchronizer
 stages and the handshake state behind them.
 
-While the core is in reset ``prim_ready``, ``disp_valid`` and
-``depth_valid`` are low, and the unit starts in the first screen tile of a
+A domain is in reset from the fourth rising edge of its clock after its
+reset input falls until the second rising edge after it rises. Its ports may
+accept again from then on, so a host can offer a transfer in the first cycle
+after the reset input rises. While the core is in reset ``prim_ready``,
+``disp_valid`` and ``depth_valid`` are low, and the unit starts in the first screen tile of a
 new sequence, with the next primitive treated as the first of a screen tile
 and the dispatch sequence at 0. While the register domain is in reset
 ``reg_ack`` is low.
 
 A core reset alone sets the registers to their reset values. A register
 transfer in progress during it is acknowledged after the core leaves reset,
-and a write in it then takes effect. A write acknowledged before or during a
-core reset can be cleared by that reset, so the host rewrites the registers
-after a core reset.
+and a write in it then takes effect. The exception is a write that the
+core took just before the reset: its acknowledge crosses to the register
+clock in up to 3 ``reg_clk`` cycles, and the reset clears the write. So a
+write whose ``reg_ack`` is seen high before ``rst_n`` rises, or within 3
+``reg_clk`` cycles after, can be cleared by that reset, and the host
+rewrites the registers after a core reset.
 
 A register reset alone abandons a transfer in progress without an
 acknowledge. Whether its write takes effect is free. Once the register domain
@@ -370,7 +376,13 @@ leaves reset, the next transfer starts only after the core half of the
 handshake has returned to idle, and it completes normally.
 
 Both resets together clear both halves, and the registers take their reset
-values. Each reset's minimum applies on its own clock.
+values, provided that ``rst_n`` rises no earlier than 4 ``clk`` cycles after
+``reg_rst_n`` rises. The request held between the domains is cleared by the
+register reset, which takes 2 to 3 ``reg_clk`` cycles to act, and the core
+must still be in reset when the cleared request reaches it. If ``rst_n``
+rises earlier, the pair acts as a core reset followed by a register reset,
+and whether a write in progress takes effect is free. Each reset's minimum
+applies on its own clock.
 
 Tile ports
 ----------

@@ -1,0 +1,874 @@
+`timescale 1ns/1ps
+
+module hsr_top_tb;
+
+  // COMMAND CODES
+  localparam logic [7:0] OP_END          = 8'h00;
+  localparam logic [7:0] OP_PRIM         = 8'h01;
+  localparam logic [7:0] OP_WRITE        = 8'h02;
+  localparam logic [7:0] OP_READ         = 8'h03;
+  localparam logic [7:0] OP_SEGMENT      = 8'h04;
+  localparam logic [7:0] OP_DRAIN        = 8'h05;
+  localparam logic [7:0] OP_CORE_RESET   = 8'h06;
+  localparam logic [7:0] OP_REG_RESET    = 8'h07;
+  localparam logic [7:0] OP_BOTH_RESET   = 8'h08;
+  localparam logic [7:0] OP_WRITE_START  = 8'h09;
+  localparam logic [7:0] OP_WAIT         = 8'h0A;
+  localparam logic [7:0] OP_WRITE_WAIT   = 8'h0B;
+  localparam logic [7:0] OP_HOLD         = 8'h0C;
+  localparam logic [7:0] OP_GROUP        = 8'h0D;
+  localparam logic [7:0] OP_RANDOM_DRIVE = 8'h0E;
+  localparam logic [7:0] OP_SWEEP_CORE   = 8'h0F;
+  localparam logic [7:0] OP_SWEEP_REG    = 8'h10;
+
+  // LIMITS
+  localparam int COMMANDS        = 16384;
+  localparam int DISPATCHES      = 65536;
+  localparam int DEPTHS          = 131072;
+  localparam int CORE_GRACE      = 4;      // clk edges from rst_n low until the outputs must be low
+  localparam int REG_GRACE       = 4;      // reg_clk edges from reg_rst_n low until reg_ack must be low
+  localparam int STALL_CYCLES    = 1000;
+  localparam int PRIM_TIMEOUT    = 20000;
+  localparam int REG_TIMEOUT     = 200;
+  localparam int IDLE_TIMEOUT    = 40000;
+  localparam longint RUN_CYCLES  = 400000;
+  localparam real REG_PERIOD     = 10.0;
+  localparam real REG_PHASE      = 3.217;  // first reg_clk edge, off the clk grid
+  localparam real CORE_SKEW      = 0.3;    // reset edges land this far after a clk edge
+  localparam real REG_SKEW       = 3.1;
+  localparam real DRIVE_DELAY    = 0.05;   // inputs change this long after the edge that samples them
+
+  // PORTS
+  logic         clk = 0;
+  logic         rst_n = 1;
+  logic         prim_valid = 0;
+  logic         prim_ready;
+  logic [351:0] prim_data = '0;
+  logic         disp_valid;
+  logic         disp_ready = 0;
+  logic [31:0]  disp_data;
+  logic         depth_valid;
+  logic         depth_ready = 0;
+  logic [47:0]  depth_data;
+  logic         reg_clk = 0;
+  logic         reg_rst_n = 1;
+  logic         reg_req = 0;
+  logic         reg_write = 0;
+  logic [7:0]   reg_addr = '0;
+  logic [31:0]  reg_wdata = '0;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+  logic         test_mode = 0;
+  logic         scan_en = 0;
+  logic [35:0]  scan_in = '0;
+  logic [35:0]  scan_out;
+
+  hsr_top dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .prim_valid  (prim_valid),
+    .prim_ready  (prim_ready),
+    .prim_data   (prim_data),
+    .disp_valid  (disp_valid),
+    .disp_ready  (disp_ready),
+    .disp_data   (disp_data),
+    .depth_valid (depth_valid),
+    .depth_ready (depth_ready),
+    .depth_data  (depth_data),
+    .reg_clk     (reg_clk),
+    .reg_rst_n   (reg_rst_n),
+    .reg_req     (reg_req),
+    .reg_write   (reg_write),
+    .reg_addr    (reg_addr),
+    .reg_wdata   (reg_wdata),
+    .reg_ack     (reg_ack),
+    .reg_rdata   (reg_rdata),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_clk0   (1'b0),
+    .scan_clk1   (1'b0),
+    .scan_clk2   (1'b0),
+    .scan_clk3   (1'b0),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // VECTORS
+  logic [383:0] commands [COMMANDS];
+  logic [31:0]  expected_dispatch [DISPATCHES];
+  logic [47:0]  expected_depth [DEPTHS];
+
+  string  test_name;
+  string  run_name;
+  int     seed;
+  real    period_ns;
+  int     ready_percent;
+  bit     input_gaps;
+  bit     failed;
+  longint cycle;
+  longint idle_cycles;
+
+  // RANDOM NUMBERS
+  logic [31:0] random_state;
+
+  function automatic logic [31:0] random_next();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic bit chance(int percent);
+    return (random_next() % 100) < percent;
+  endfunction
+
+  task automatic fail(input string reason);
+    if (!failed) begin
+      failed = 1;
+      $display("BENCH FAIL %s: %s (clk cycle %0d, %0t)", run_name, reason, cycle, $realtime);
+    end
+    $finish;
+  endtask
+
+  // CLOCKS
+  initial begin
+    real high;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.8889;
+    high = $floor(period_ns * 500.0) / 1000.0;
+    forever begin
+      #(period_ns - high) clk = 1;
+      #(high) clk = 0;
+    end
+  end
+
+  initial begin
+    #(REG_PHASE);
+    forever begin
+      reg_clk = 1;
+      #(REG_PERIOD / 2.0) reg_clk = 0;
+      #(REG_PERIOD / 2.0);
+    end
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // REGISTER HOST STATE
+  bit          reg_busy;
+  bit          reg_acked;
+  logic [31:0] reg_result;
+  realtime     reg_request_time, reg_ack_time;
+  realtime     reg_ack_earliest;    // reg_ack rose after this time and by reg_ack_time
+  realtime     core_fall_time, core_rise_time;
+  bit          core_reset_in_transfer;
+  realtime     reg_ack_time_of_write, reg_ack_earliest_of_write;
+  int          outcome_count [3];   // write acknowledged before, during and after a core reset
+
+  // OUTPUT CHECK STATE
+  bit          checking;
+  bit          hold;
+  int          dispatch_pointer, dispatch_end;
+  int          depth_pointer, depth_end;
+  int          dispatch_count, depth_count, primitive_count, register_count;
+  longint      depth_mark_cycle [2];
+  int          depth_mark_count [2];
+
+  bit          group_active;
+  int          group_size, group_split;
+  int          group_dispatch_start [2], group_dispatch_length [2], group_depth_start [2];
+  logic [6:0]  group_sequence;
+  int          group_dispatch_tile, group_dispatch_index;
+  int          group_depth_tile, group_depth_index;
+
+  function automatic string entry_text(logic [31:0] entry);
+    return $sformatf("%08h (sequence %0d end %0d tag %0d mask %02h quad %0d)", entry, entry[31:25],
+                     entry[24], entry[23:14], entry[13:6], entry[5:0]);
+  endfunction
+
+  function automatic string depth_text(logic [47:0] word, int index);
+    return $sformatf("%012h (view 1 %06h view 0 %06h, quad %0d pixel %0d of its screen tile)", word,
+                     word[47:24], word[23:0], (index % 256) / 4, index % 4);
+  endfunction
+
+  task automatic set_segment(input logic [127:0] segment);
+    dispatch_pointer = segment[31:0];
+    dispatch_end     = segment[63:32];
+    depth_pointer    = segment[95:64];
+    depth_end        = segment[127:96];
+  endtask
+
+  // CORE PORT MONITOR
+  int     core_low_edges;
+  int     core_release_edges;
+  bit     disp_waiting, depth_waiting;
+  logic [31:0] disp_held;
+  logic [47:0] depth_held;
+
+  always @(posedge clk) begin
+    logic [31:0] expected_entry;
+    logic [47:0] expected_word;
+    int          variant;
+    int          index;
+
+    // reset window
+    if (!rst_n) begin
+      core_low_edges++;
+      core_release_edges = 0;
+    end else if (core_low_edges > 0) begin
+      core_release_edges++;
+      if (core_release_edges > 2)
+        core_low_edges = 0;
+    end
+    if (core_low_edges >= CORE_GRACE && (prim_ready || disp_valid || depth_valid))
+      fail($sformatf("core in reset but prim_ready %0b disp_valid %0b depth_valid %0b",
+                     prim_ready, disp_valid, depth_valid));
+
+    if (checking && rst_n && core_low_edges == 0) begin
+
+      // held outputs stay put
+      if (disp_waiting && (!disp_valid || disp_data !== disp_held))
+        fail($sformatf("dispatch entry %08h withdrawn or changed before its transfer", disp_held));
+      if (depth_waiting && (!depth_valid || depth_data !== depth_held))
+        fail($sformatf("depth word %012h withdrawn or changed before its transfer", depth_held));
+
+      // dispatch stream
+      if (disp_valid && disp_ready) begin
+        dispatch_count++;
+        idle_cycles = 0;
+        if (group_active && group_dispatch_tile < group_size) begin
+          variant = group_dispatch_tile < group_split ? 0 : 1;
+          index = group_dispatch_start[variant] + group_dispatch_index;
+          expected_entry = expected_dispatch[index];
+          expected_entry[31:25] = group_sequence + 7'(group_dispatch_tile);
+          if (disp_data !== expected_entry)
+            fail($sformatf("dispatch mismatch in screen tile %0d of the held group (%0d accepted before the write): expected %s, seen %s",
+                           group_dispatch_tile, group_split, entry_text(expected_entry), entry_text(disp_data)));
+          if (expected_entry[24]) begin
+            group_dispatch_tile++;
+            group_dispatch_index = 0;
+          end else begin
+            group_dispatch_index++;
+          end
+        end else if (group_active) begin
+          fail($sformatf("dispatch entry %s after the held group", entry_text(disp_data)));
+        end else if (dispatch_pointer >= dispatch_end) begin
+          fail($sformatf("unexpected dispatch entry %s after entry %0d", entry_text(disp_data), dispatch_pointer));
+        end else begin
+          expected_entry = expected_dispatch[dispatch_pointer];
+          if (disp_data !== expected_entry)
+            fail($sformatf("dispatch entry %0d: expected %s, seen %s", dispatch_pointer,
+                           entry_text(expected_entry), entry_text(disp_data)));
+          dispatch_pointer++;
+        end
+      end
+
+      // depth stream
+      if (depth_valid && depth_ready) begin
+        depth_count++;
+        idle_cycles = 0;
+        if (depth_count == depth_mark_count[0])
+          depth_mark_cycle[0] = cycle;
+        if (depth_count == depth_mark_count[1])
+          depth_mark_cycle[1] = cycle;
+        if (group_active && group_depth_tile < group_size) begin
+          variant = group_depth_tile < group_split ? 0 : 1;
+          expected_word = expected_depth[group_depth_start[variant] + group_depth_index];
+          if (depth_data !== expected_word)
+            fail($sformatf("depth mismatch in screen tile %0d of the held group (%0d accepted before the write): expected %s, seen %012h",
+                           group_depth_tile, group_split, depth_text(expected_word, group_depth_index), depth_data));
+          group_depth_index++;
+          if (group_depth_index == 256) begin
+            group_depth_tile++;
+            group_depth_index = 0;
+          end
+        end else if (group_active) begin
+          fail($sformatf("depth word %012h after the held group", depth_data));
+        end else if (depth_pointer >= depth_end) begin
+          fail($sformatf("unexpected depth word %012h after word %0d", depth_data, depth_pointer));
+        end else begin
+          expected_word = expected_depth[depth_pointer];
+          if (depth_data !== expected_word)
+            fail($sformatf("depth word %0d: expected %s, seen %012h", depth_pointer,
+                           depth_text(expected_word, depth_pointer), depth_data));
+          depth_pointer++;
+        end
+      end
+
+      disp_waiting = disp_valid && !disp_ready;
+      disp_held = disp_data;
+      depth_waiting = depth_valid && !depth_ready;
+      depth_held = depth_data;
+    end else begin
+      disp_waiting = 0;
+      depth_waiting = 0;
+    end
+
+    // watchdog
+    idle_cycles++;
+    if (idle_cycles > IDLE_TIMEOUT)
+      fail($sformatf("no transfer on any port for %0d cycles: dispatch %0d of %0d, depth %0d of %0d, prim_valid %0b prim_ready %0b disp_valid %0b depth_valid %0b reg_req %0b reg_ack %0b",
+                     IDLE_TIMEOUT, dispatch_pointer, dispatch_end, depth_pointer, depth_end, prim_valid,
+                     prim_ready, disp_valid, depth_valid, reg_req, reg_ack));
+    if (cycle > RUN_CYCLES)
+      fail($sformatf("run longer than %0d cycles", RUN_CYCLES));
+
+    // output backpressure
+    disp_ready <= !hold && chance(ready_percent);
+    depth_ready <= !hold && chance(ready_percent);
+  end
+
+  // REGISTER PORT MONITOR
+  int  reg_low_edges;
+  int  reg_release_edges;
+  bit  reg_checking;
+  bit  ack_before, request_before;
+
+  always @(posedge reg_clk) begin
+    if (!reg_rst_n) begin
+      reg_low_edges++;
+      reg_release_edges = 0;
+    end else if (reg_low_edges > 0) begin
+      reg_release_edges++;
+      if (reg_release_edges > 2)
+        reg_low_edges = 0;
+    end
+    if (reg_low_edges >= REG_GRACE && reg_ack)
+      fail("reg_ack high while the register domain is in reset");
+
+    if (reg_checking && reg_rst_n && reg_low_edges == 0) begin
+      if (reg_ack && !ack_before && !request_before)
+        fail("reg_ack rose without a request");
+      if (!reg_ack && ack_before && request_before && core_low_edges == 0 && !core_reset_in_transfer)
+        fail("reg_ack fell while reg_req was high");
+    end
+    ack_before = reg_ack;
+    request_before = reg_req;
+  end
+
+  // REGISTER TRANSFERS
+
+  // Raises reg_req at once, so callers start it just after a reg_clk edge or mid-cycle.
+  // Sequential code drives the ports DRIVE_DELAY after an edge, because Verilator lets a
+  // nonblocking assignment made by a resumed process reach the design at that same edge.
+  task automatic reg_transfer(input logic write, input logic [7:0] address, input logic [31:0] data);
+    int waited;
+    reg_busy = 1;
+    reg_acked = 0;
+    core_reset_in_transfer = 0;
+    reg_req = 1;
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_request_time = $realtime;
+
+    waited = 0;
+    forever begin
+      reg_ack_earliest = $realtime;
+      @(posedge reg_clk);
+      if (!reg_rst_n)
+        break;
+      if (reg_ack) begin
+        reg_acked = 1;
+        reg_result = reg_rdata;
+        reg_ack_time = $realtime;
+        break;
+      end
+      waited++;
+      if (waited > REG_TIMEOUT)
+        fail($sformatf("no reg_ack within %0d reg_clk cycles of a %s at %02h", REG_TIMEOUT,
+                       write ? "write" : "read", address));
+    end
+
+    #(DRIVE_DELAY);
+    reg_req = 0;
+    if (reg_acked) begin
+      waited = 0;
+      do begin
+        @(posedge reg_clk);
+        waited++;
+        if (waited > REG_TIMEOUT)
+          fail($sformatf("reg_ack stayed high for %0d reg_clk cycles after reg_req fell", REG_TIMEOUT));
+      end while (reg_ack && reg_rst_n);
+      register_count++;
+      idle_cycles = 0;
+    end
+    reg_busy = 0;
+  endtask
+
+  task automatic reg_start_aligned(input logic write, input logic [7:0] address, input logic [31:0] data);
+    reg_busy = 1;
+    fork
+      begin
+        @(posedge reg_clk);
+        #(DRIVE_DELAY);
+        reg_transfer(write, address, data);
+      end
+    join_none
+  endtask
+
+  task automatic reg_wait_idle();
+    while (reg_busy)
+      @(posedge clk);
+  endtask
+
+  task automatic register_write(input logic [7:0] address, input logic [31:0] data);
+    reg_wait_idle();
+    @(posedge reg_clk);
+    #(DRIVE_DELAY);
+    reg_transfer(1, address, data);
+    if (!reg_acked)
+      fail($sformatf("write to %02h abandoned outside a register reset", address));
+  endtask
+
+  task automatic register_read(input logic [7:0] address, output logic [31:0] data);
+    reg_wait_idle();
+    @(posedge reg_clk);
+    #(DRIVE_DELAY);
+    reg_transfer(0, address, 0);
+    if (!reg_acked)
+      fail($sformatf("read of %02h abandoned outside a register reset", address));
+    data = reg_result;
+  endtask
+
+  task automatic check_read(input logic [7:0] address, input logic [31:0] expected);
+    logic [31:0] seen;
+    register_read(address, seen);
+    if (seen !== expected)
+      fail($sformatf("read of %02h: expected %08h, seen %08h", address, expected, seen));
+  endtask
+
+  // Outcome of a write that met a core reset, per the rules for a core reset alone.
+  task automatic check_after_core_reset(input logic [7:0] address, input logic [31:0] written,
+                                        input logic [31:0] cleared);
+    logic [31:0] seen;
+    string       timing;
+    timing = $sformatf(" (request %0t, rst_n low %0t to %0t, reg_ack rose between %0t and %0t)",
+                       reg_request_time, core_fall_time, core_rise_time, reg_ack_earliest_of_write,
+                       reg_ack_time_of_write);
+    register_read(address, seen);
+    if (reg_ack_time_of_write < core_fall_time) begin
+      outcome_count[0]++;
+      if (seen !== cleared)
+        fail($sformatf("write to %02h acknowledged before the core reset survived it: expected %08h, seen %08h%s",
+                       address, cleared, seen, timing));
+    end else if (reg_ack_earliest_of_write > core_rise_time + 3 * REG_PERIOD) begin
+      outcome_count[2]++;
+      if (seen !== written)
+        fail($sformatf("write to %02h in flight during a core reset and acknowledged over 3 reg_clk cycles after it did not take effect: expected %08h, seen %08h%s",
+                       address, written, seen, timing));
+    end else begin
+      outcome_count[1]++;
+      if (seen !== written && seen !== cleared)
+        fail($sformatf("write to %02h acknowledged during a core reset: expected %08h or %08h, seen %08h%s",
+                       address, written, cleared, seen, timing));
+    end
+  endtask
+
+  // RESETS
+  task automatic core_reset(input int cycles, input logic [127:0] segment);
+    @(posedge clk);
+    #(CORE_SKEW);
+    prim_valid = 0;
+    rst_n = 0;
+    core_fall_time = $realtime;
+    if (reg_busy)
+      core_reset_in_transfer = 1;
+    #(cycles * period_ns);
+    rst_n = 1;
+    core_rise_time = $realtime;
+    set_segment(segment);
+  endtask
+
+  task automatic both_reset(input int core_cycles, input int reg_cycles, input logic [127:0] segment);
+    @(posedge reg_clk);
+    #(REG_SKEW);
+    prim_valid = 0;
+    reg_req = 0;
+    rst_n = 0;
+    reg_rst_n = 0;
+    core_fall_time = $realtime;
+    fork
+      begin
+        #(core_cycles * period_ns);
+        // rst_n rises 4 clk cycles after reg_rst_n, so that the register reset has cleared the request between the domains
+        wait (reg_rst_n === 1'b1);
+        #(4 * period_ns);
+        rst_n = 1;
+        core_rise_time = $realtime;
+      end
+      begin
+        #(reg_cycles * REG_PERIOD);
+        reg_rst_n = 1;
+      end
+    join
+    set_segment(segment);
+    checking = 1;
+    reg_checking = 1;
+  endtask
+
+  task automatic random_drive(input int cycles);
+    checking = 0;
+    reg_checking = 0;
+    fork
+      repeat (cycles) begin
+        @(posedge clk);
+        #(DRIVE_DELAY);
+        prim_valid = random_next() % 2 == 0;
+        prim_data = {11{random_next()}} ^ {random_next(), 320'b0};
+      end
+      repeat (cycles / 11 + 1) begin
+        @(posedge reg_clk);
+        #(DRIVE_DELAY);
+        reg_req = random_next() % 2 == 0;
+        reg_write = random_next() % 2 == 0;
+        reg_addr = 8'(random_next() % 6);
+        reg_wdata = random_next();
+      end
+    join
+  endtask
+
+  // PRIMITIVE INPUT
+  task automatic send_primitive(input logic [351:0] word);
+    int waited;
+    bit taken;
+    if (input_gaps && chance(30))
+      repeat (1 + random_next() % 6) begin
+        @(posedge clk);
+        #(DRIVE_DELAY);
+      end
+    #(DRIVE_DELAY);
+    prim_valid = 1;
+    prim_data = word;
+    waited = 0;
+    do begin
+      @(posedge clk);
+      taken = prim_ready;
+      #(DRIVE_DELAY);
+      waited++;
+      if (waited > PRIM_TIMEOUT)
+        fail($sformatf("prim_ready low for %0d cycles with primitive %0d waiting", PRIM_TIMEOUT, primitive_count));
+    end while (!taken);
+    prim_valid = 0;
+    primitive_count++;
+    idle_cycles = 0;
+  endtask
+
+  task automatic wait_drained(input int dispatch_mark, input int depth_mark);
+    while (group_active ? (group_dispatch_tile < group_size || group_depth_tile < group_size)
+                        : (dispatch_pointer < dispatch_mark || depth_pointer < depth_mark))
+      @(posedge clk);
+    group_active = 0;
+  endtask
+
+  // HELD GROUP
+  // The outputs are held until prim_ready stays low, so the last primitives taken are still
+  // queued in the unit when the register write lands. All primitives of the group are equal,
+  // and the first group_split of them must use the old register value.
+  task automatic run_group(input int first_command);
+    logic [383:0] command;
+    logic [383:0] write_command;
+    int           waited;
+    bit           stalled;
+    bit           taken;
+
+    group_size = commands[first_command][375:352];
+    command = commands[first_command];
+    group_dispatch_start[0]  = command[31:0];
+    group_dispatch_length[0] = command[63:32];
+    group_dispatch_start[1]  = command[95:64];
+    group_dispatch_length[1] = command[127:96];
+    group_depth_start[0]     = command[159:128];
+    group_depth_start[1]     = command[191:160];
+    group_sequence           = command[198:192];
+    group_dispatch_tile = 0;
+    group_dispatch_index = 0;
+    group_depth_tile = 0;
+    group_depth_index = 0;
+    write_command = commands[first_command + group_size + 1];
+    if (write_command[383:376] != OP_WRITE)
+      fail("held group without its register write");
+    stalled = 0;
+
+    for (int i = 0; i < group_size; i++) begin
+      command = commands[first_command + 1 + i];
+      #(DRIVE_DELAY);
+      prim_valid = 1;
+      prim_data = command[351:0];
+      waited = 0;
+      do begin
+        @(posedge clk);
+        taken = prim_ready;
+        #(DRIVE_DELAY);
+        waited++;
+        if (!stalled && waited >= STALL_CYCLES) begin
+          stalled = 1;
+          group_split = i;
+          group_active = 1;
+          reg_start_aligned(1, write_command[359:352], write_command[31:0]);
+          while (reg_busy) begin
+            @(posedge clk);
+            if (prim_ready)
+              fail("primitive accepted during the register write while the outputs were held");
+            #(DRIVE_DELAY);
+          end
+          if (!reg_acked)
+            fail("held group write abandoned");
+          hold = 0;
+        end
+        if (waited > PRIM_TIMEOUT + STALL_CYCLES)
+          fail("prim_ready stuck low after the held group was released");
+      end while (!taken);
+      primitive_count++;
+      idle_cycles = 0;
+    end
+    prim_valid = 0;
+    if (!stalled)
+      fail($sformatf("prim_ready never fell with the outputs held, after %0d screen tiles", group_size));
+    if (group_split == 0)
+      fail("prim_ready fell before the first primitive of the held group");
+    $display("held group: write to %02h after %0d of %0d screen tiles were accepted", write_command[359:352],
+             group_split, group_size);
+  endtask
+
+  // CORE RESET DURING EACH CYCLE OF A TRANSFER
+  task automatic sweep_core(input logic [7:0] address, input logic [31:0] first_value,
+                            input logic [31:0] reset_value, input logic [31:0] mask);
+    realtime start;
+    int      length;
+    logic [31:0] value;
+
+    @(posedge reg_clk);
+    #(DRIVE_DELAY);
+    start = $realtime;
+    reg_transfer(1, address, first_value);
+    length = int'(($realtime - start) / period_ns) + 2;
+
+    for (int offset = 0; offset <= length; offset++) begin
+      value = (first_value + 32'(offset + 1) * 32'h9E3779B1) & mask;
+      if (value == reset_value)
+        value = value ^ 32'h1;
+      @(posedge reg_clk);
+      #(DRIVE_DELAY);
+      fork
+        reg_transfer(1, address, value);
+      join_none
+      #0;
+
+      // reset asserted offset clk cycles after the request
+      @(posedge clk);
+      repeat (offset) @(posedge clk);
+      #(CORE_SKEW);
+      rst_n = 0;
+      core_fall_time = $realtime;
+      core_reset_in_transfer = reg_busy;
+      #(16 * period_ns);
+      rst_n = 1;
+      core_rise_time = $realtime;
+
+      while (reg_busy)
+        @(posedge clk);
+      reg_ack_time_of_write = reg_ack_time;
+      reg_ack_earliest_of_write = reg_ack_earliest;
+      if (!reg_acked)
+        fail($sformatf("write to %02h abandoned by a core reset %0d cycles after its request", address, offset));
+      check_after_core_reset(address, value, reset_value);
+    end
+    $display("core reset sweep: %0d offsets over a %0d-cycle transfer, acknowledged %0d before, %0d during, %0d after the reset",
+             length + 1, length - 2, outcome_count[0], outcome_count[1], outcome_count[2]);
+  endtask
+
+  // REGISTER RESET DURING EACH CYCLE OF A TRANSFER
+  task automatic sweep_register(input logic [7:0] address, input logic [31:0] old_value,
+                                input logic [31:0] first_value, input logic [31:0] mask);
+    realtime start;
+    int      length;
+    logic [31:0] value;
+    bit      acked_before;
+    int      abandoned;
+
+    @(posedge reg_clk);
+    #(DRIVE_DELAY);
+    start = $realtime;
+    reg_transfer(1, address, first_value);
+    length = int'(($realtime - start) / REG_PERIOD) + 2;
+
+    abandoned = 0;
+    for (int offset = 0; offset <= length; offset++) begin
+      value = (first_value + 32'(offset + 1) * 32'h61C88647) & mask;
+      if (value == old_value)
+        value = value ^ 32'h1;
+      register_write(address, old_value);
+
+      @(posedge reg_clk);
+      #(DRIVE_DELAY);
+      fork
+        reg_transfer(1, address, value);
+      join_none
+      #0;
+      repeat (offset) @(posedge reg_clk);
+      #(REG_SKEW);
+      acked_before = reg_acked;
+      if (!acked_before)
+        abandoned++;
+      reg_rst_n = 0;
+      #(4 * REG_PERIOD);
+      reg_rst_n = 1;
+
+      // next transfer in the first cycle after the reset
+      while (reg_busy)
+        @(posedge clk);
+      reg_transfer(0, address, 0);
+      if (!reg_acked)
+        fail($sformatf("read after a register reset %0d cycles into a write was not acknowledged", offset));
+      if (acked_before ? reg_result !== value : (reg_result !== value && reg_result !== old_value))
+        fail($sformatf("register reset %0d reg_clk cycles into a write to %02h: read %08h, expected %08h%s",
+                       offset, address, reg_result, value,
+                       acked_before ? "" : $sformatf(" or %08h", old_value)));
+    end
+    $display("register reset sweep: %0d offsets over a %0d-cycle transfer, %0d abandoned", length + 1,
+             length - 2, abandoned);
+  endtask
+
+  // SEQUENCER
+  initial begin
+    int          pc;
+    bit          done;
+    logic [383:0] command;
+    logic [7:0]  op;
+    logic [23:0] argument;
+    logic [351:0] data;
+    logic [31:0] seen;
+    bit          acked_before;
+    longint      cycles;
+    int          tiles;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    run_name = test_name == "random" ? $sformatf("random_seed%0d", seed) : test_name;
+    random_state = 32'h2545F491 ^ (32'(seed) * 32'h9E3779B9);
+    void'(random_next());
+
+    case (test_name)
+      "workload": begin ready_percent = 100; input_gaps = 0; end
+      "random":   begin ready_percent = 55;  input_gaps = 1; end
+      "resets":   begin ready_percent = 70;  input_gaps = 1; end
+      default:    begin ready_percent = 80;  input_gaps = 0; end
+    endcase
+
+    $readmemh({"tests/cases/", run_name, ".cmd"}, commands);
+    $readmemh({"tests/cases/", run_name, ".disp"}, expected_dispatch);
+    $readmemh({"tests/cases/", run_name, ".depth"}, expected_depth);
+    if (commands[0][383:376] == OP_END)
+      fail($sformatf("no commands read for run %s", run_name));
+
+    depth_mark_count[0] = -1;
+    depth_mark_count[1] = -1;
+    pc = 0;
+    done = 0;
+    while (!done) begin
+      command  = commands[pc];
+      op       = command[383:376];
+      argument = command[375:352];
+      data     = command[351:0];
+      case (op)
+        OP_END:
+          done = 1;
+        OP_PRIM:
+          send_primitive(data);
+        OP_WRITE:
+          register_write(argument[7:0], data[31:0]);
+        OP_READ:
+          check_read(argument[7:0], data[31:0]);
+        OP_SEGMENT: begin
+          if (dispatch_pointer != dispatch_end || depth_pointer != depth_end)
+            fail("new segment before the previous one drained");
+          set_segment(data[127:0]);
+        end
+        OP_DRAIN:
+          wait_drained(data[31:0], data[63:32]);
+        OP_CORE_RESET:
+          core_reset(argument, data[127:0]);
+        OP_REG_RESET: begin
+          @(posedge reg_clk);
+          #(REG_SKEW);
+          acked_before = reg_acked;
+          reg_rst_n = 0;
+          #(argument * REG_PERIOD);
+          reg_rst_n = 1;
+          if (reg_busy)
+            fail("register host still busy after a register reset");
+          reg_transfer(0, data[7:0], 0);
+          if (!reg_acked)
+            fail("first read after a register reset not acknowledged");
+          if (acked_before ? reg_result !== data[63:32]
+                         : (reg_result !== data[63:32] && reg_result !== data[95:64]))
+            fail($sformatf("read of %02h after a register reset during its write: seen %08h, expected %08h or %08h",
+                           data[7:0], reg_result, data[63:32], data[95:64]));
+        end
+        OP_BOTH_RESET:
+          both_reset(argument[11:0], argument[23:12], data[127:0]);
+        OP_WRITE_START: begin
+          reg_wait_idle();
+          reg_start_aligned(1, argument[7:0], data[31:0]);
+        end
+        OP_WAIT:
+          repeat (argument) @(posedge clk);
+        OP_WRITE_WAIT: begin
+          while (reg_busy)
+            @(posedge clk);
+          if (!reg_acked)
+            fail($sformatf("write to %02h in flight during a core reset was not acknowledged", argument[7:0]));
+          reg_ack_time_of_write = reg_ack_time;
+          reg_ack_earliest_of_write = reg_ack_earliest;
+          check_after_core_reset(argument[7:0], data[31:0], data[63:32]);
+        end
+        OP_HOLD:
+          hold = argument[0];
+        OP_GROUP: begin
+          run_group(pc);
+          pc = pc + argument + 1;
+        end
+        OP_RANDOM_DRIVE:
+          random_drive(argument);
+        OP_SWEEP_CORE: begin
+          sweep_core(argument[7:0], data[159:128], data[191:160], data[223:192]);
+          set_segment(data[127:0]);
+        end
+        OP_SWEEP_REG:
+          sweep_register(argument[7:0], data[159:128], data[191:160], data[223:192]);
+        default:
+          fail($sformatf("unknown command %02h at line %0d", op, pc));
+      endcase
+      pc++;
+
+      // throughput marks
+      if (test_name == "workload" && depth_mark_count[1] < 0 && depth_end > 0) begin
+        tiles = depth_end / 256;
+        depth_mark_count[0] = 2 * 256;
+        depth_mark_count[1] = tiles * 256;
+      end
+    end
+
+    wait_drained(dispatch_end, depth_end);
+    repeat (300) @(posedge clk);
+
+    // FIGURE pixel_views_per_kcycle: 512 pixel-views for each screen tile from 3 to N,
+    // over the clk cycles from the last depth transfer of screen tile 2 to that of N.
+    if (test_name == "workload") begin
+      cycles = depth_mark_cycle[1] - depth_mark_cycle[0];
+      if (tiles < 10 || cycles <= 0)
+        fail("workload too short to measure");
+      $display("FIGURE pixel_views_per_kcycle %0d", longint'(512 * (tiles - 2)) * 1000 / cycles);
+      $display("workload: %0d screen tiles, %0d cycles over screen tiles 3 to %0d", tiles, cycles, tiles);
+    end
+
+    $display("%s: %0d primitives, %0d dispatch entries, %0d depth words, %0d register transfers, %0d cycles",
+             run_name, primitive_count, dispatch_count, depth_count, register_count, cycle);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
