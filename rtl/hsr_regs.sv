@@ -1,0 +1,158 @@
+// Register port on the register clock and the registers it reaches in the core domain.
+module hsr_regs
+  import hsr_pkg::*;
+(
+  input  logic                reg_clk,
+  input  logic                reg_rst,
+  input  logic                reg_req,
+  input  logic                reg_write,
+  input  logic [7:0]          reg_addr,
+  input  logic [31:0]         reg_wdata,
+  output logic                reg_ack,
+  output logic [31:0]         reg_rdata,
+
+  input  logic                clk,
+  input  logic                rst,
+  output logic [OFFSET_W-1:0] view_offset0,
+  output logic [OFFSET_W-1:0] view_offset1,
+  output logic [FUNC_W-1:0]   depth_func,
+  output logic [DEPTH_W-1:0]  clear_depth
+);
+
+  localparam logic [7:0] ADDR_VIEW_OFFSET0 = 8'h00;
+  localparam logic [7:0] ADDR_VIEW_OFFSET1 = 8'h01;
+  localparam logic [7:0] ADDR_DEPTH_FUNC   = 8'h02;
+  localparam logic [7:0] ADDR_CLEAR_DEPTH  = 8'h03;
+
+  // REGISTER CLOCK HALF
+  logic               request;            // level to the core
+  logic               hold_write;
+  logic [7:0]         hold_address;
+  logic [DEPTH_W-1:0] hold_data;          // widest register
+  logic               acknowledge;        // level from the core
+  logic               acknowledge_seen;
+  logic [31:0]        core_read_data;
+
+  hsr_sync u_acknowledge_sync (
+    .clk (reg_clk),
+    .d   (acknowledge),
+    .q   (acknowledge_seen)
+  );
+
+  // A transfer starts only once the core has dropped its previous
+  // acknowledge, which also covers a register reset that cut a transfer short.
+  // The request falls as soon as the acknowledge is seen. If a core reset cut
+  // that acknowledge short, the core may serve the request once more as it
+  // leaves reset, but that pulse is over within a few core cycles and is never
+  // sampled by the next reg_clk edge, since clk runs about eleven times faster.
+  logic start;
+  logic complete;
+
+  assign start = reg_req & ~request & ~reg_ack & ~acknowledge_seen;
+  assign complete = request & acknowledge_seen;
+
+  always_ff @(posedge reg_clk) begin
+    if (reg_rst) begin
+      request <= 1'b0;
+      reg_ack <= 1'b0;
+    end else begin
+      if (start) begin
+        request <= 1'b1;
+      end else if (complete) begin
+        request <= 1'b0;
+      end
+
+      if (complete) begin
+        reg_ack <= 1'b1;
+      end else if (!reg_req) begin
+        reg_ack <= 1'b0;
+      end
+    end
+  end
+
+  // no register is wider than 24 bits
+  logic [31-DEPTH_W:0] unused_write_data;
+
+  assign unused_write_data = reg_wdata[31:DEPTH_W];
+
+  // Held from the start until the request is dropped, so the core reads
+  // them settled once its synchronized request rises.
+  always_ff @(posedge reg_clk) begin
+    if (start) begin
+      hold_write <= reg_write;
+      hold_address <= reg_addr;
+      hold_data <= reg_wdata[DEPTH_W-1:0];
+    end
+  end
+
+  // core_read_data is loaded with the core acknowledge and holds while it is up
+  always_ff @(posedge reg_clk) begin
+    if (complete) begin
+      reg_rdata <= core_read_data;
+    end
+  end
+
+  // CORE HALF
+  logic request_seen;
+  logic access;
+
+  hsr_sync u_request_sync (
+    .clk (clk),
+    .d   (request),
+    .q   (request_seen)
+  );
+
+  assign access = request_seen & ~acknowledge;
+
+  // A request still up when the core leaves reset is served then, so a
+  // transfer caught by a core reset completes with its write in effect.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      acknowledge <= 1'b0;
+    end else begin
+      acknowledge <= request_seen;
+    end
+  end
+
+  // REGISTERS
+  logic write_access;
+
+  assign write_access = access & hold_write;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      view_offset0 <= '0;
+      view_offset1 <= '0;
+      depth_func <= FUNC_LESS;
+      clear_depth <= '1;
+    end else if (write_access) begin
+      case (hold_address)
+        ADDR_VIEW_OFFSET0: view_offset0 <= hold_data[OFFSET_W-1:0];
+        ADDR_VIEW_OFFSET1: view_offset1 <= hold_data[OFFSET_W-1:0];
+        ADDR_DEPTH_FUNC:   depth_func <= hold_data[FUNC_W-1:0];
+        ADDR_CLEAR_DEPTH:  clear_depth <= hold_data[DEPTH_W-1:0];
+        default: ;
+      endcase
+    end
+  end
+
+  // READ DATA
+  logic [31:0] read_value;
+
+  always_comb begin
+    case (hold_address)
+      ADDR_VIEW_OFFSET0: read_value = 32'(view_offset0);
+      ADDR_VIEW_OFFSET1: read_value = 32'(view_offset1);
+      ADDR_DEPTH_FUNC:   read_value = 32'(depth_func);
+      ADDR_CLEAR_DEPTH:  read_value = 32'(clear_depth);
+      default:           read_value = '0;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (access) begin
+      core_read_data <= read_value;
+    end
+  end
+
+endmodule
