@@ -512,7 +512,10 @@ registered at the end of cycle ``T``.
 * A drain start may be given in the cycle of the snapshot's token or later.
   The next snapshot's token must come after the last cycle of that drain.
 
-While ``rst`` is high the tile ignores beats and drain starts and holds
-``token`` and ``drain_valid`` low. The depth, tag and drain buffers have no
+From the cycle after ``rst`` is first high until ``rst`` falls, the tile
+ignores beats and drain starts and holds ``token`` and ``drain_valid`` low.
+A reset abandons a drain in progress, which does not resume. The top holds
+``rst`` for at least 16 cycles. A drain start during a drain, or a second
+drain of one snapshot, is not allowed. The depth, tag and drain buffers have no
 reset, so the first primitive after reset must carry the first flag and the
 top drains only a buffer that a snapshot has filled.
