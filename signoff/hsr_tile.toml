@@ -11,3 +11,15 @@ hold = { "scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after synthesis, so scan_in and scan_out only reach flops in the final netlist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hsr_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hsr_tile_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/hsr_tile_capture.sdc"]

@@ -1,0 +1,42 @@
+export PROJECT_ROOT    ?= $(realpath $(dir $(DESIGN_CONFIG))/../..)
+
+export DESIGN_NAME      = hsr_tile
+export DESIGN_NICKNAME  = hsr_tile
+export PLATFORM         = asap7
+
+export VERILOG_FILES    = $(addprefix $(PROJECT_ROOT)/rtl/, \
+                            hsr_pkg.sv hsr_clock_gate.sv hsr_evaluator.sv \
+                            hsr_tile_in.sv hsr_tile_drain.sv hsr_tile.sv)
+export SDC_FILE         = $(PROJECT_ROOT)/constraints/hsr_tile_flow.sdc
+export SYNTH_HDL_FRONTEND = slang
+
+# SYNTHESIS
+export CORNER           = WC
+export ASAP7_USE_VT     = LVT RVT SLVT
+export ADDER_MAP_FILE   =
+export SYNTH_ARGS       = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 888.9
+# Keeps hsr_tile_in, hsr_tile_drain and each evaluator as its own module
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# FLOORPLAN
+export TILE_UTILIZATION = 0.60
+export TILE_ASPECT      = 1.4
+export TILE_CORE_MARGIN = 1.08
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export WEST_PINS        = clk rst tile_id* beat_valid beat_data*
+export EAST_PINS        = drain_valid drain_data* token
+export SOUTH_PINS       = scan_en scan_in* scan_out*
+export WEST_PIN_LAYER   = M4
+export EAST_PIN_LAYER   = M4
+export SOUTH_PIN_LAYER  = M3
+
+# SCAN
+export SCAN_CHAINS      = 4
+export SCAN_BALANCE     = 0.05
+
+# PLACEMENT
+export PLACE_DENSITY    = 0.65
+export PLACE_REPAIR_TIMING = 1
