@@ -2,7 +2,7 @@ ORFS_HOME    ?= /opt/orfs/flow
 NUM_CORES    := 6
 BAR_CELLS    := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-.PHONY: all ci-tile FORCE
+.PHONY: all ci ci-function ci-early ci-tile FORCE
 all: tile-place
 
 # HASH STAMPS
@@ -96,6 +96,22 @@ ci-tile: $(TILE_BUILD)/5_place.odb
 	    || exit 1; \
 	done
 	$(TILE_STAGE) LOG=check_floorplan SCRIPT=scripts/check_floorplan.tcl CHECK_DB=$(abspath $<)
+
+# FULL CI
+# The function checks and the tile's layout run side by side, then the early sign-off of both
+# levels: the tile on its placed database, the top on its synthesized netlist.
+ci:
+	$(MAKE) -j2 ci-function ci-tile
+	$(MAKE) ci-early
+
+ci-function:
+	signoff run signoff/hsr_tile.toml -j 3 --only lock,design,bench,mutants --out build/ci/hsr_tile
+	signoff run signoff/hsr_top.toml -j 3 --only lock,design,bench,mutants --out build/ci/hsr_top
+
+ci-early: $(TILE_BUILD)/5_place.odb
+	signoff run signoff/hsr_tile.toml --early $(TILE_BUILD)/5_place.odb
+	$(MAKE) top-views top-synth
+	signoff run signoff/hsr_top.toml --early build/hsr_top/1_synth.v
 
 # TOP
 -include flow/hsr_top/rules.mk

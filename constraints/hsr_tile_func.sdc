@@ -16,6 +16,7 @@ set_timing_derate -late 1.05
 # DRIVERS AND LOADS
 set data_inputs [get_ports {rst tile_id[*] beat_valid beat_data[*] scan_en scan_in[*]}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $data_inputs
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
 set_load 5 [all_outputs]
 
 # SPINE INPUTS

@@ -23,3 +23,25 @@ sdc = ["constraints/hsr_tile_shift.sdc"]
 [[mode]]
 name = "capture"
 sdc = ["constraints/hsr_tile_capture.sdc"]
+
+# PORT BUDGETS
+# Derived from the top's floorplan: the spine register and the channel wire take 300 ps before
+# the tile's inputs, the side strips and the OR chain 500 ps after its outputs, and the scan
+# pins the top's 1.0 ns scan budget plus 200 ps of wire to the upper rows.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = ["beat_*", "rst", "tile_id*"]
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = ["drain_*", "token"]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 1.2]
+output_ns = [0.0, 1.2]
