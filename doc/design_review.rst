@@ -168,8 +168,7 @@ where each stands now.
        Screen tile 12's primitives are then resolved in its place.
      - ``last`` and ``empty`` flags in the primitive word. An empty screen
        tile is one transfer with both set.
-     - Fixed in the specification and in ``hsr_pkg``. Test
-       planned.
+     - Fixed in the specification and the RTL. The edges run passes.
      - Top bench, edges run (an empty screen tile between full ones).
    * - S2
      - Dispatch entries could not be tied to a screen tile.
@@ -178,7 +177,7 @@ where each stands now.
        both quads followed by an empty one.
      - One end marker per screen tile, and a sequence field in every entry
        and marker.
-     - Fixed in the specification. Test planned.
+     - Fixed in the specification and the RTL. The edges run passes.
      - Top bench, edges run.
    * - S3
      - The clock latency of the top's output registers uses up the 445 ps
@@ -211,5 +210,37 @@ where each stands now.
      - Offsets, depth function and clear depth are sampled at acceptance and
        carried with the primitive. A write is acknowledged only after the
        core has taken it.
-     - Fixed in the specification. Test planned.
+     - Fixed in the specification and the RTL. The regs run passes.
      - Top bench, regs run.
+
+Found in verification
+---------------------
+
+The top testbench's resets run found two faults in the specification, which
+were settled there and in the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 30 36
+
+   * -
+     - failing case
+     - fix
+     - covered by
+   * - V1
+     - Both resets asserted at their minimum lengths, with a write in
+       flight. ``rst_n`` rises about 26 ns before the register reset has
+       cleared the request between the domains, so the core completes the
+       write and the register does not read its reset value.
+     - The specification now requires ``rst_n`` to rise no earlier than 4
+       ``clk`` cycles after ``reg_rst_n``. Earlier, the pair acts as a core
+       reset followed by a register reset.
+     - Top bench, resets run (both resets together, random start).
+   * - V2
+     - A write taken by the core just before a core reset is cleared by it,
+       but its acknowledge crosses to ``reg_clk`` afterwards, so the host
+       sees it after ``rst_n`` rises.
+     - The specification gives the window: an acknowledge seen within 3
+       ``reg_clk`` cycles after ``rst_n`` rises can belong to a cleared
+       write.
+     - Top bench, resets run (core reset at every offset of a transfer).

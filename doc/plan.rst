@@ -148,8 +148,18 @@ Sizing
 ------
 
 ``EVALUATORS`` is set once, at the first synthesis of the tile, to the value
-of 8, 16 or 32 that comes nearest 22,000 cells a tile. We plan on 16. The
-planned tile is 6,500 flops and 15,000 other cells before synthesis.
+of 8, 16 or 32 that comes nearest 22,000 cells a tile. We planned on 16, with
+6,500 flops and 15,000 other cells before synthesis.
+
+The first synthesis with 16 evaluators (run record "Tile placement at 1.125
+GHz") gave 42,636 cells, 6,728 of them flops and 74 clock gates. A quick
+mapping with Yosys and ABC's default script, outside the flow, gave about
+25,900, 21,000 and 37,600 cells for 16, 8 and 32 evaluators, so 8 would come
+nearest the estimate. We keep 16 because 8 cannot meet
+the targets (below), and we correct the planned size instead: 43,000 cells a
+tile, 6,100 um2 of cells with the flops counted as SDFH. The evaluators'
+adders and the per-pass constants in ``hsr_tile_in`` are larger than the
+estimate assumed, and no function was cut to reach a size.
 
 Note that only 16 or 32 evaluators meet the throughput goal below. With 8, a
 primitive takes 8 cycles, and the workload's 64 primitives need 512 cycles a
@@ -212,8 +222,12 @@ and 15,000 other cells before synthesis:
 * On the placement grid (0.054 um sites, 0.27 um rows) that is 1,213 sites by
   340 rows, 65.5 x 91.8 um.
 
-The outline is derived again from the scan-swapped netlist at the first
-synthesis.
+The first synthesis replaced these figures. The scan-swapped cell area is
+6,103 um2, so the core at 60% is 10,172 um2, or 85.3 x 120.4 um at aspect
+1.4, and the tile outline with its margin is 87.4 x 122.6 um. The placed tile
+is 59.0% full (run record "Tile placement at 1.125 GHz"). The die figures
+below still show the planned derivation, and the placed die is given in the
+run record of the top's placement.
 
 Die
 ~~~
