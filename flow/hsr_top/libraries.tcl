@@ -1,0 +1,41 @@
+set platform /opt/orfs/flow/platforms/asap7
+set tile_views $::env(TILE_VIEWS)
+
+# LEF
+set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
+foreach vt {L R SL} {
+  lappend lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+lappend lefs $platform/lef/fakeram7_256x34.lef $tile_views/hsr_tile.lef
+
+# LIBERTY, SLOW CORNER
+set libs {}
+foreach vt {LVT RVT SLVT} {
+  lappend libs $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+  lappend libs $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+  lappend libs $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+  lappend libs $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+  lappend libs $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+# The planes have a typical view only; the constraints derate it.
+lappend libs $platform/lib/NLDM/fakeram7_256x34.lib $tile_views/hsr_tile_ss.lib
+
+proc read_libraries {} {
+  global libs
+  source $::platform/liberty_suppressions.tcl
+  foreach lib $libs {
+    read_liberty $lib
+  }
+}
+
+proc read_lefs {} {
+  global lefs
+  foreach lef $lefs {
+    read_lef $lef
+  }
+}
+
+# PARASITIC ESTIMATES
+proc set_wire_estimates {} {
+  source $::platform/setRC.tcl
+}

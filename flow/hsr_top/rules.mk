@@ -1,0 +1,107 @@
+TOP_FLOW      := flow/hsr_top
+TOP_BUILD     ?= build/hsr_top
+TOP_SCRATCH   ?= build/flow_top
+TOP_STAMPS    := $(TOP_BUILD)/stamps
+TOP_CORES     := 6
+ORFS_HOME     ?= /opt/orfs/flow
+TILE_VIEWS    ?= $(TOP_BUILD)/views
+TILE_VIEW_DB  ?= build/hsr_tile/5_place.odb
+TILE_VIEW_SDC ?= constraints/hsr_tile_func.sdc
+
+TOP_ENV       = PROJECT_ROOT=$(CURDIR) TOP_BUILD=$(abspath $(TOP_BUILD)) TILE_VIEWS=$(abspath $(TILE_VIEWS))
+TOP_OPENROAD  = $(TOP_ENV) openroad -no_splash -exit -threads $(TOP_CORES)
+TOP_RTL       = $(filter-out rtl/hsr_tile.sv rtl/hsr_tile_in.sv rtl/hsr_tile_drain.sv rtl/hsr_evaluator.sv, \
+                  $(sort $(wildcard rtl/*.sv)))
+TOP_SDC       = constraints/hsr_top_repair.sdc
+TILE_VIEW_FILES = $(TILE_VIEWS)/hsr_tile.lef $(foreach corner,ss tt ff,$(TILE_VIEWS)/hsr_tile_$(corner).lib)
+
+.PHONY: top-views top-synth top-floorplan top-pdn top-scan top-place top-report top-image top-channel top-check top-clean
+
+# TILE VIEWS
+# The abstract and one Liberty view a corner come from the tile's placed database. Its own
+# rule may rebuild it, so while another run owns the tile, give make -o $(TILE_VIEW_DB).
+top-views: $(TILE_VIEW_FILES)
+
+$(TOP_STAMPS)/views: $(TILE_VIEW_DB) $(wildcard $(basename $(TILE_VIEW_DB)).spef) $(TILE_VIEW_SDC) \
+                     $(TOP_FLOW)/tile_views.tcl $(TOP_FLOW)/libraries.tcl FORCE
+	$(call stamp)
+
+$(TILE_VIEW_FILES) &: $(TOP_STAMPS)/views
+	mkdir -p $(TILE_VIEWS) $(TOP_BUILD)/logs
+	for corner in ss tt ff; do \
+	  TILE_DB=$(abspath $(TILE_VIEW_DB)) TILE_SDC=$(abspath $(TILE_VIEW_SDC)) TILE_CORNER=$$corner \
+	    $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/tile_views_$$corner.log $(TOP_FLOW)/tile_views.tcl || exit 1; \
+	done
+
+# SYNTHESIS
+TOP_ORFS         = $(abspath $(TOP_SCRATCH))/orfs
+TOP_ORFS_RESULTS = $(TOP_ORFS)/results/asap7/hsr_top/base
+
+top-synth: $(TOP_BUILD)/1_synth.v
+
+$(TOP_STAMPS)/1_synth: $(TOP_RTL) $(TOP_FLOW)/config.mk $(TILE_VIEWS)/hsr_tile.lef $(TILE_VIEWS)/hsr_tile_ss.lib FORCE
+	$(call stamp,$(BAR_CELLS))
+
+$(TOP_BUILD)/1_synth.v: $(TOP_STAMPS)/1_synth
+	mkdir -p $(TOP_BUILD)/reports $(TOP_BUILD)/logs
+	rm -rf $(TOP_ORFS)
+	$(MAKE) -C $(ORFS_HOME) $(TOP_ORFS_RESULTS)/1_2_yosys.v \
+	  DESIGN_CONFIG=$(abspath $(TOP_FLOW)/config.mk) WORK_HOME=$(TOP_ORFS) \
+	  PROJECT_ROOT=$(CURDIR) TILE_VIEWS=$(abspath $(TILE_VIEWS)) NUM_CORES=$(TOP_CORES) \
+	  DONT_USE_CELLS="$(BAR_CELLS)" > $(TOP_BUILD)/logs/1_synth.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/1_synth.log; exit 1; }
+	cp $(TOP_ORFS_RESULTS)/1_2_yosys.v $@
+	cp $(TOP_ORFS)/reports/asap7/hsr_top/base/synth_stat.txt $(TOP_BUILD)/reports/synth_stat.txt
+
+# PLACE AND ROUTE STAGES
+top-floorplan: $(TOP_BUILD)/2_floorplan.odb
+top-pdn: $(TOP_BUILD)/3_pdn.odb
+top-scan: $(TOP_BUILD)/4_scan.odb
+top-place: $(TOP_BUILD)/5_place.odb
+
+$(TOP_STAMPS)/2_floorplan: $(TOP_BUILD)/1_synth.v $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/libraries.tcl \
+                           $(TILE_VIEWS)/hsr_tile.lef $(TILE_VIEWS)/hsr_tile_ss.lib FORCE
+	$(call stamp)
+
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_STAMPS)/2_floorplan
+	mkdir -p $(TOP_BUILD)/logs
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/2_floorplan.log $(TOP_FLOW)/floorplan.tcl
+
+$(TOP_STAMPS)/3_pdn: $(TOP_BUILD)/2_floorplan.odb $(TOP_FLOW)/pdn.tcl FORCE
+	$(call stamp)
+
+$(TOP_BUILD)/3_pdn.odb: $(TOP_STAMPS)/3_pdn
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/3_pdn.log $(TOP_FLOW)/pdn.tcl
+
+$(TOP_STAMPS)/4_scan: $(TOP_BUILD)/3_pdn.odb $(TOP_FLOW)/scan.tcl FORCE
+	$(call stamp)
+
+$(TOP_BUILD)/4_scan.odb: $(TOP_STAMPS)/4_scan
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/4_scan.log $(TOP_FLOW)/scan.tcl
+
+$(TOP_STAMPS)/5_place: $(TOP_BUILD)/4_scan.odb $(TOP_FLOW)/place.tcl $(TOP_FLOW)/stitch.tcl $(TOP_FLOW)/enable_tree.tcl \
+                       $(TOP_FLOW)/spine_repeaters.tcl $(TOP_FLOW)/libraries.tcl $(TILE_VIEWS)/hsr_tile_ss.lib $(TOP_SDC) FORCE
+	$(call stamp)
+
+$(TOP_BUILD)/5_place.odb: $(TOP_STAMPS)/5_place
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_place.log $(TOP_FLOW)/place.tcl
+
+# Placed timing in each mode, ideal clocks at SS
+top-report: $(TOP_BUILD)/5_place.odb
+	for mode in func shift capture; do \
+	  TOP_MODE=$$mode $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_place_$$mode.log $(TOP_FLOW)/report.tcl || exit 1; \
+	done
+
+# The picture is drawn without a display.
+top-image: $(TOP_BUILD)/5_place.odb
+	QT_QPA_PLATFORM=offscreen $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_place_image.log $(TOP_FLOW)/image.tcl
+
+# Global route of the placed top, read for overflow in the centre channel
+top-channel: $(TOP_BUILD)/5_place.odb
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/channel_route.log $(TOP_FLOW)/channel_route.tcl
+
+top-check: $(TOP_BUILD)/5_place.odb
+	openroad -no_splash -threads $(TOP_CORES) -python scripts/check_top_floorplan.py $(TOP_BUILD)/5_place.odb $(TOP_FLOW)/config.mk
+
+top-clean:
+	rm -rf $(TOP_BUILD) $(TOP_ORFS)
