@@ -74,9 +74,8 @@ set_max_delay 888.9 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 
 # RESETS
-# rst_n and reg_rst_n are asynchronous in functional mode and enter only their reset
-# synchronizers. In the test modes they are driven from the tester on scan_clk0.
-set_max_delay 888.9 -from [get_ports {rst_n reg_rst_n}]
-set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+# rst_n and reg_rst_n are asynchronous in functional mode and carry no functional clock here,
+# so only their test-mode timing from scan_clk0 is repaired. A one-period max delay from the
+# ports would also bind the 2.5 ns scan path and fail it by design.
 set_input_delay {*}$top -max 1000 [get_ports {rst_n reg_rst_n}]
 set_input_delay {*}$top -min 0 [get_ports {rst_n reg_rst_n}]

@@ -85,7 +85,8 @@
   "spec": "doc/interface.rst",
   "model": "model/hsr_model.py",
   "macros": [
-    "fakeram7_256x34"
+    "fakeram7_256x34",
+    "hsr_tile"
   ],
   "platform": "asap7",
   "flow": {

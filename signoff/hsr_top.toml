@@ -1,8 +1,16 @@
 include = "signoff/hsr_top.limits.toml"
 design = "designs/hsr_top.json"
+# The four scan clock copies are one test clock at fixed phases, 625 ps apart in shift.
+related_clocks = [["scan_clk0", "scan_clk1", "scan_clk2", "scan_clk3"]]
 
 [[macro]]
 name = "fakeram7_256x34"
+
+# Views of the placed tile, written by flow/hsr_top/tile_views.tcl; its GDS follows routing.
+[[macro]]
+name = "hsr_tile"
+lef = "build/hsr_top/views/hsr_tile.lef"
+lib = { slow = "build/hsr_top/views/hsr_tile_ss.lib", typical = "build/hsr_top/views/hsr_tile_tt.lib", fast = "build/hsr_top/views/hsr_tile_ff.lib" }
 
 [[inserted]]
 hold = { test_mode = 0, scan_en = 0, scan_in = 0 }

@@ -116,6 +116,7 @@ source $::env(PROJECT_ROOT)/flow/hsr_top/spine_repeaters.tcl
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 repair_design -max_wire_length 150
+repair_timing -setup -repair_tns 100
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -42,11 +42,21 @@ if {[file exists $spef]} {
 } else {
   estimate_parasitics -placement
 }
-# Before the tree is built the clock port drives every register, and a propagated clock would
-# carry that single net's delay into every arc, so the clock stays ideal until then.
+
+# CLOCK
+# Until the tree is built the clock stays ideal, but write_timing_model still reads
+# max_clock_tree_path from the graph's clock arrivals. Those run through the unbuffered gated
+# nets (one gate in the drain buffer drives 560 flops, 1.7 ns at SS), so the gates' CLK to
+# GCLK arcs are set to zero and the view gives the ideal clock's tree path of zero.
 set clock_loads [llength [[[[ord::get_db_block] findBTerm clk] getNet] getITerms]]
 if {$clock_loads <= 64} {
   set_propagated_clock [all_clocks]
+} else {
+  foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    set_assigned_delay -cell 0 \
+      -from [get_pins -of_objects $gate -filter "lib_pin_name == CLK"] \
+      -to [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"]
+  }
 }
 puts "tile views: $corner corner, clock port drives $clock_loads pins"
 
