@@ -19,7 +19,7 @@ yet.
 
 ## Targets and results
 
-Figures come from commit `68a3de4` (the layout figures from runs of its RTL and scripts) and the runs named; runs/README.rst
+Figures come from commit `aa57b4a` (the layout figures from runs of its RTL and scripts) and the runs named; runs/README.rst
 lists every run.
 
 | target | specification | measured | run |
