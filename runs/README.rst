@@ -28,7 +28,7 @@ estimates.
      - not run
      - not run
      - not kept
-     - hsr_tile_place.rst
+     - Tile placement at 1.125 GHz
    * - tile, commit fc5717a RTL
      - placement
      - +14.3
@@ -37,7 +37,7 @@ estimates.
      - not run
      - not run
      - 6,107
-     - hsr_tile_place.rst
+     - Tile placement at 1.125 GHz
    * - top, first tile views
      - placement
      - -45.2
@@ -46,7 +46,7 @@ estimates.
      - 0
      - not run
      - 3,325
-     - hsr_top_place.rst
+     - Top placement at 1.125 GHz
    * - top, new tile views
      - placement
      - -75.0
@@ -55,7 +55,7 @@ estimates.
      - not run
      - not run
      - not kept
-     - hsr_top_place.rst
+     - Top placement at 1.125 GHz
    * - top, spine repeaters
      - global route
      - -15.2 (drain paths -51.0 with a true view)
@@ -64,7 +64,7 @@ estimates.
      - 0
      - not run
      - not kept
-     - hsr_top_place.rst
+     - Top placement at 1.125 GHz
    * - top, true tile view
      - placement
      - -15.4
@@ -73,7 +73,7 @@ estimates.
      - not run
      - not run
      - not kept
-     - hsr_top_place.rst
+     - Top placement at 1.125 GHz
    * - top, setup repair in placement
      - global route
      - +2.1
@@ -82,4 +82,4 @@ estimates.
      - 0
      - not run
      - not kept
-     - hsr_top_place.rst
+     - Top placement at 1.125 GHz

@@ -19,29 +19,30 @@ yet.
 
 ## Targets and results
 
-Figures come from commit `aa57b4a` (the layout figures from runs of its RTL and scripts) and the runs named; runs/README.rst
+Figures come from commit `aa57b4a` (the layout figures from runs of its RTL and scripts) and the runs named; the run table in runs/
 lists every run.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput | at least 1,931 pixel-views per 1,000 cycles | 1,976 (259 cycles a screen tile) | top bench, workload |
 | token latency | at most 12 cycles | 11 | tile bench, workload |
-| tile setup at SS, placed, ideal clocks | WNS at least -44 ps (5% of the period) | +14.3 ps, TNS 0 | runs/hsr_tile_place.rst |
-| top setup at SS, placed, ideal clocks | WNS at least -44 ps | +2.1 ps, TNS 0 (estimate: tile views before its clock tree) | runs/hsr_top_place.rst |
+| tile setup at SS, placed, ideal clocks | WNS at least -44 ps (5% of the period) | +14.3 ps, TNS 0 | "Tile placement at 1.125 GHz" |
+| top setup at SS, placed, ideal clocks | WNS at least -44 ps | +2.1 ps, TNS 0 (estimate: tile views before its clock tree) | "Top placement at 1.125 GHz" |
 | hold at SS and FF, all modes | 8 ps uncertainty, no violation | not run | |
-| SLVT share | at most 25% of cells | tile 23.3% placed (27.2% after synthesis) | runs/hsr_tile_place.rst |
+| SLVT share | at most 25% of cells | tile 23.3% placed (27.2% after synthesis) | "Tile placement at 1.125 GHz" |
 | static IR, functional and shift | 3% a rail at 1.25 x power (top 2.1%, tile 0.3%) | not run | |
-| tile scan balance | within 5% of the longest chain | 4 x 1,682 flops | runs/hsr_tile_place.rst |
-| tile cells | 22,000 planned | 42,636 after synthesis | runs/hsr_tile_place.rst |
-| top cells (without tiles) | 15,000 planned | 19,527 after synthesis | runs/hsr_top_place.rst |
-| tile outline | aspect 1.4 at 60% utilization | 87.4 x 122.6 um, 59.0% | runs/hsr_tile_place.rst |
-| die | 160 x 430 um planned | 203.1 x 564.8 um | runs/hsr_top_place.rst |
+| tile scan balance | within 5% of the longest chain | 4 x 1,682 flops | "Tile placement at 1.125 GHz" |
+| tile cells | 22,000 planned | 42,636 after synthesis | "Tile placement at 1.125 GHz" |
+| top cells (without tiles) | 15,000 planned | 19,527 after synthesis | "Top placement at 1.125 GHz" |
+| tile outline | aspect 1.4 at 60% utilization | 87.4 x 122.6 um, 59.0% | "Tile placement at 1.125 GHz" |
+| die | 160 x 430 um planned | 203.1 x 564.8 um | "Top placement at 1.125 GHz" |
 
 ## Closed and open
 
 Closed:
-- Specification (doc/plan.rst, doc/interface.rst) and review table
-  (doc/design_review.rst), with the five cases of the second review.
+- Specification ("Sculpin-HSR plan" and "Sculpin-HSR interfaces") and the
+  review table ("Sculpin-HSR design review"), with the five cases of the
+  second review.
 - Python reference model and generated vectors; top testbench (workload,
   random with two seeds, regs, resets, edges) and tile testbench (workload,
   random with two seeds, fields, reset) pass on the RTL; mutants pass at both
@@ -60,16 +61,16 @@ Open:
   repair; the tile's hold is not run. The spine reset to the top-row tiles
   has 2.1 ps of setup margin.
 - The early clock branch for the dispatch and depth output registers (the
-  445 ps output budget) is planned in doc/plan.rst and not built; it shows
+  445 ps output budget) is planned in "Sculpin-HSR plan" (Output timing) and not built; it shows
   only after clock tree synthesis.
-- The shift-to-capture sequence is specified in doc/plan.rst; its simulation
+- The shift-to-capture sequence is specified in "Sculpin-HSR plan" (Shift to capture); its simulation
   on the scan-inserted netlist is not run.
 - Every open sign-off item is listed in signoff/pending.
 - One tile mutant survives (a clock gate's clock inverted): in a zero-delay
   simulation the gated register then loads half a cycle early, which no
   output shows. It is listed, not removed.
 - The planned sizes were exceeded: the tile has about twice the planned
-  cells, and the plan's figures are corrected in doc/plan.rst.
+  cells, and the plan's figures are corrected in "Sculpin-HSR plan" (Sizing).
 
 ## Tools and test
 
