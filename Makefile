@@ -1,8 +1,8 @@
 ORFS_HOME    ?= /opt/orfs/flow
-NUM_CORES    := 6
+NUM_CORES    := 8
 BAR_CELLS    := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-.PHONY: all ci ci-function ci-early ci-tile FORCE
+.PHONY: all ci ci-function ci-early ci-tile reset-sim FORCE
 all: tile-place
 
 # HASH STAMPS
@@ -77,6 +77,58 @@ $(TILE_STAMPS)/5_place: $(TILE_BUILD)/4_scan.odb $(TILE_FLOW)/place.tcl flow/com
 $(TILE_BUILD)/5_place.odb: $(TILE_STAMPS)/5_place
 	$(TILE_STAGE) LOG=5_place SCRIPT=$(TILE_FLOW)/place.tcl
 
+# From the clock tree on, every stage loads the fast corner beside the slow one.
+TILE_LATE = $(TILE_STAGE) HOLD_CORNER=1 LEVEL_OPEN=$(abspath flow/common/open.tcl)
+TILE_LATE_INPUTS = flow/common/open.tcl flow/common/report.tcl $(TILE_CONFIG) $(TILE_CONSTRAINTS) FORCE
+
+.PHONY: tile-cts tile-grt tile-route tile-final tile-gds
+tile-cts: $(TILE_BUILD)/6_cts.odb
+tile-grt: $(TILE_BUILD)/7_grt.odb
+tile-route: $(TILE_BUILD)/8_route.odb
+tile-final: $(TILE_BUILD)/9_final.odb
+tile-gds: $(TILE_BUILD)/9_final.gds
+
+$(TILE_STAMPS)/6_cts: $(TILE_BUILD)/5_place.odb $(TILE_FLOW)/cts.tcl $(TILE_LATE_INPUTS)
+	$(call stamp)
+
+$(TILE_BUILD)/6_cts.odb: $(TILE_STAMPS)/6_cts
+	$(TILE_LATE) LOG=6_cts SCRIPT=$(TILE_FLOW)/cts.tcl
+
+$(TILE_STAMPS)/7_grt: $(TILE_BUILD)/6_cts.odb flow/common/global_route.tcl $(TILE_LATE_INPUTS)
+	$(call stamp)
+
+$(TILE_BUILD)/7_grt.odb: $(TILE_STAMPS)/7_grt
+	$(TILE_LATE) LOG=7_grt SCRIPT=flow/common/global_route.tcl STAGE_IN=6_cts.odb
+
+$(TILE_STAMPS)/8_route: $(TILE_BUILD)/7_grt.odb flow/common/detail_route.tcl $(TILE_LATE_INPUTS)
+	$(call stamp)
+
+$(TILE_BUILD)/8_route.odb: $(TILE_STAMPS)/8_route
+	$(TILE_LATE) LOG=8_route SCRIPT=flow/common/detail_route.tcl
+
+$(TILE_STAMPS)/9_final: $(TILE_BUILD)/8_route.odb flow/common/final.tcl $(TILE_LATE_INPUTS)
+	$(call stamp)
+
+$(TILE_BUILD)/9_final.odb $(TILE_BUILD)/9_final.def $(TILE_BUILD)/9_final.v &: $(TILE_STAMPS)/9_final
+	$(TILE_LATE) LOG=9_final SCRIPT=flow/common/final.tcl
+
+# The layer map's LEF paths count from the DEF's folder, so the technology file is written
+# beside the DEF.
+KIT := $(ORFS_HOME)/platforms/asap7
+KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_GDS := $(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+define stream
+	$(PYTHON_EXE) $(ORFS_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
+	  --output $(dir $@)klayout.lyt --lef-files $(KIT_LEFS) $(2) --reference-dir $(abspath $(dir $@))
+	klayout -zz -rd design_name=$(1) -rd in_def=$(abspath $<) -rd in_files="$(KIT_GDS) $(3)" \
+	  -rd seal_file="" -rd out_file=$(abspath $@) -rd tech_file=$(abspath $(dir $@)klayout.lyt) -rd layer_map="" \
+	  -r $(ORFS_HOME)/util/def2stream.py > $(dir $@)logs/$(notdir $@).log 2>&1 || { tail $(dir $@)logs/$(notdir $@).log; exit 1; }
+endef
+PYTHON_EXE ?= python3
+
+$(TILE_BUILD)/9_final.gds: $(TILE_BUILD)/9_final.def
+	$(call stream,hsr_tile,,)
+
 tile-check: $(TILE_BUILD)/5_place.odb
 	$(TILE_STAGE) LOG=check_floorplan SCRIPT=scripts/check_floorplan.tcl CHECK_DB=$(abspath $<)
 
@@ -104,9 +156,13 @@ ci:
 	$(MAKE) -j2 ci-function ci-tile
 	$(MAKE) ci-early
 
-ci-function:
+ci-function: reset-sim
 	signoff run signoff/hsr_tile.toml -j 3 --only lock,design,bench,mutants --out build/ci/hsr_tile
 	signoff run signoff/hsr_top.toml -j 3 --only lock,design,bench,mutants --out build/ci/hsr_top
+
+# Four-state simulation of both levels after reset in Icarus: no control output may be unknown.
+reset-sim:
+	python3 scripts/reset_sim.py --out build/reset_sim
 
 ci-early: $(TILE_BUILD)/5_place.odb
 	signoff run signoff/hsr_tile.toml --early $(TILE_BUILD)/5_place.odb

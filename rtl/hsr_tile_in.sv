@@ -106,16 +106,27 @@ module hsr_tile_in
   } control_t;
 
   // BEAT FIELDS
-  beat0_t beat0_in;
-  beat1_t beat1_in;
+  // The edge fields are gathered in plain vectors and assigned to the struct
+  // members whole, because Icarus leaves a member undriven when a continuous
+  // assignment targets one element of it.
+  beat0_t                    beat0_in;
+  beat1_t                    beat1_in;
+  logic [2:0][EDGE_AB_W-1:0] edge_a;
+  logic [2:0][EDGE_AB_W-1:0] edge_b;
+  logic [2:0][EDGE_C_W-1:0]  edge_c0;
+  logic [2:0][EDGE_C1_W-1:0] edge_c1;
 
   for (genvar i = 0; i < 3; i++) begin : g_edge_fields
-    assign beat0_in.a[i] = beat_data[B0_EDGE_LSB + B0_EDGE_STEP * i +: EDGE_AB_W];
-    assign beat0_in.b[i] = beat_data[B0_EDGE_LSB + B0_EDGE_STEP * i + EDGE_AB_W +: EDGE_AB_W];
-    assign beat1_in.c0[i] = beat_data[B1_C0_LSB + B1_C0_STEP * i +: EDGE_C_W];
-    assign beat1_in.c1[i] = beat_data[B1_C1_LSB + B1_C1_STEP * i +: EDGE_C1_W];
+    assign edge_a[i] = beat_data[B0_EDGE_LSB + B0_EDGE_STEP * i +: EDGE_AB_W];
+    assign edge_b[i] = beat_data[B0_EDGE_LSB + B0_EDGE_STEP * i + EDGE_AB_W +: EDGE_AB_W];
+    assign edge_c0[i] = beat_data[B1_C0_LSB + B1_C0_STEP * i +: EDGE_C_W];
+    assign edge_c1[i] = beat_data[B1_C1_LSB + B1_C1_STEP * i +: EDGE_C1_W];
   end
 
+  assign beat0_in.a = edge_a;
+  assign beat0_in.b = edge_b;
+  assign beat1_in.c0 = edge_c0;
+  assign beat1_in.c1 = edge_c1;
   assign beat0_in.zx = beat_data[B0_ZX_LSB +: Z_GRAD_W];
   assign beat0_in.zy = beat_data[B0_ZY_LSB +: Z_GRAD_W];
   assign beat0_in.tag = beat_data[B0_TAG_LSB +: TAG_W];
