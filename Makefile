@@ -157,8 +157,8 @@ ci:
 	$(MAKE) ci-early
 
 ci-function: reset-sim
-	signoff run signoff/hsr_tile.toml -j 3 --only lock,design,bench,mutants --out build/ci/hsr_tile
-	signoff run signoff/hsr_top.toml -j 3 --only lock,design,bench,mutants --out build/ci/hsr_top
+	signoff run signoff/hsr_tile.toml -j 3 --only lock,design,bench,mutants,coverage --out build/ci/hsr_tile
+	signoff run signoff/hsr_top.toml -j 3 --only lock,design,bench,mutants,coverage --out build/ci/hsr_top
 
 # Four-state simulation of both levels after reset in Icarus: no control output may be unknown.
 reset-sim:

@@ -70,7 +70,13 @@
       "tests/cases/resets.depth",
       "tests/cases/edges.cmd",
       "tests/cases/edges.disp",
-      "tests/cases/edges.depth"
+      "tests/cases/edges.depth",
+      "tests/cases/capture.cmd",
+      "tests/cases/capture.disp",
+      "tests/cases/capture.depth",
+      "tests/cases/stalls.cmd",
+      "tests/cases/stalls.disp",
+      "tests/cases/stalls.depth"
     ],
     "seconds": 8,
     "plusargs": [
@@ -79,7 +85,9 @@
       "+test=random +seed=2",
       "+test=regs",
       "+test=resets",
-      "+test=edges"
+      "+test=edges",
+      "+test=capture",
+      "+test=stalls"
     ]
   },
   "spec": "doc/interface.rst",

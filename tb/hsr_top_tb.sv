@@ -33,6 +33,7 @@ module hsr_top_tb;
   localparam int IDLE_TIMEOUT    = 40000;
   localparam longint RUN_CYCLES  = 400000;
   localparam real REG_PERIOD     = 10.0;
+  localparam real SCAN_PERIOD    = 2.5;    // capture clock, 400 MHz
   localparam real REG_PHASE      = 3.217;  // first reg_clk edge, off the clk grid
   localparam real CORE_SKEW      = 0.3;    // reset edges land this far after a clk edge
   localparam real REG_SKEW       = 3.1;
@@ -50,7 +51,7 @@ module hsr_top_tb;
   logic         depth_valid;
   logic         depth_ready = 0;
   logic [47:0]  depth_data;
-  logic         reg_clk = 0;
+  logic         reg_clk;
   logic         reg_rst_n = 1;
   logic         reg_req = 0;
   logic         reg_write = 0;
@@ -63,8 +64,23 @@ module hsr_top_tb;
   logic [35:0]  scan_in = '0;
   logic [35:0]  scan_out;
 
+  // CLOCK SELECTION
+  // The capture run stops clk and reg_clk at the ports and drives the bench clock on all four
+  // scan clocks, aligned as in capture, so the unit moves only if test_mode selects them. The
+  // register host and its monitor then run on the scan clock too, as the register domain does.
+  bit   capture = 0;
+  logic register_clock = 0;
+  logic port_clk;
+  logic port_reg_clk;
+  logic scan_clk;
+
+  assign reg_clk = capture ? clk : register_clock;
+  assign port_clk = clk & ~capture;
+  assign port_reg_clk = register_clock & ~capture;
+  assign scan_clk = clk & capture;
+
   hsr_top dut (
-    .clk         (clk),
+    .clk         (port_clk),
     .rst_n       (rst_n),
     .prim_valid  (prim_valid),
     .prim_ready  (prim_ready),
@@ -75,7 +91,7 @@ module hsr_top_tb;
     .depth_valid (depth_valid),
     .depth_ready (depth_ready),
     .depth_data  (depth_data),
-    .reg_clk     (reg_clk),
+    .reg_clk     (port_reg_clk),
     .reg_rst_n   (reg_rst_n),
     .reg_req     (reg_req),
     .reg_write   (reg_write),
@@ -85,10 +101,10 @@ module hsr_top_tb;
     .reg_rdata   (reg_rdata),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
-    .scan_clk0   (1'b0),
-    .scan_clk1   (1'b0),
-    .scan_clk2   (1'b0),
-    .scan_clk3   (1'b0),
+    .scan_clk0   (scan_clk),
+    .scan_clk1   (scan_clk),
+    .scan_clk2   (scan_clk),
+    .scan_clk3   (scan_clk),
     .scan_in     (scan_in),
     .scan_out    (scan_out)
   );
@@ -132,9 +148,15 @@ module hsr_top_tb;
 
   // CLOCKS
   initial begin
-    real high;
+    real   high;
+    string name;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.8889;
+    if ($value$plusargs("test=%s", name) && name == "capture") begin
+      capture = 1;
+      test_mode = 1;
+      period_ns = SCAN_PERIOD;
+    end
     high = $floor(period_ns * 500.0) / 1000.0;
     forever begin
       #(period_ns - high) clk = 1;
@@ -145,8 +167,8 @@ module hsr_top_tb;
   initial begin
     #(REG_PHASE);
     forever begin
-      reg_clk = 1;
-      #(REG_PERIOD / 2.0) reg_clk = 0;
+      register_clock = 1;
+      #(REG_PERIOD / 2.0) register_clock = 0;
       #(REG_PERIOD / 2.0);
     end
   end
@@ -198,6 +220,30 @@ module hsr_top_tb;
     depth_end        = segment[127:96];
   endtask
 
+  // OUTPUT STOPS
+  // The stalls run stops each stream for long stretches and opens it fully at other times,
+  // so that either stream falls far behind the other in turn.
+  bit     long_stalls;
+  int     stop_left [2];
+  int     stop_state [2];      // 0 stopped, 1 random, 2 open
+  longint stopped_moves [2];   // transfers on the other stream while this one is stopped
+
+  function automatic bit stream_ready(input int stream);
+    if (!long_stalls)
+      return chance(ready_percent);
+    if (stop_left[stream] == 0) begin
+      stop_state[stream] = int'(random_next() % 3);
+      stop_left[stream] = stop_state[stream] == 0 ? 200 + int'(random_next() % 2500)
+                                                  : 50 + int'(random_next() % 1500);
+    end
+    stop_left[stream]--;
+    case (stop_state[stream])
+      0:       return 0;
+      1:       return chance(ready_percent);
+      default: return 1;
+    endcase
+  endfunction
+
   // CORE PORT MONITOR
   int     core_low_edges;
   int     core_release_edges;
@@ -225,6 +271,15 @@ module hsr_top_tb;
                      prim_ready, disp_valid, depth_valid));
 
     if (checking && rst_n && core_low_edges == 0) begin
+
+      // scan_out is low in functional and capture mode
+      if (scan_out !== '0)
+        fail($sformatf("scan_out %09h with scan_en low", scan_out));
+
+      if (long_stalls && disp_valid && disp_ready && stop_state[1] == 0)
+        stopped_moves[1]++;
+      if (long_stalls && depth_valid && depth_ready && stop_state[0] == 0)
+        stopped_moves[0]++;
 
       // held outputs stay put
       if (disp_waiting && (!disp_valid || disp_data !== disp_held))
@@ -314,8 +369,8 @@ module hsr_top_tb;
       fail($sformatf("run longer than %0d cycles", RUN_CYCLES));
 
     // output backpressure
-    disp_ready <= !hold && chance(ready_percent);
-    depth_ready <= !hold && chance(ready_percent);
+    disp_ready <= !hold && stream_ready(0);
+    depth_ready <= !hold && stream_ready(1);
   end
 
   // REGISTER PORT MONITOR
@@ -755,6 +810,8 @@ module hsr_top_tb;
       "workload": begin ready_percent = 100; input_gaps = 0; end
       "random":   begin ready_percent = 55;  input_gaps = 1; end
       "resets":   begin ready_percent = 70;  input_gaps = 1; end
+      "capture":  begin ready_percent = 70;  input_gaps = 1; end
+      "stalls":   begin ready_percent = 60;  input_gaps = 1; long_stalls = 1; end
       default:    begin ready_percent = 80;  input_gaps = 0; end
     endcase
 
@@ -863,6 +920,13 @@ module hsr_top_tb;
         fail("workload too short to measure");
       $display("FIGURE pixel_views_per_kcycle %0d", longint'(512 * (tiles - 2)) * 1000 / cycles);
       $display("workload: %0d screen tiles, %0d cycles over screen tiles 3 to %0d", tiles, cycles, tiles);
+    end
+
+    if (long_stalls) begin
+      $display("stalls: %0d dispatch transfers while depth was stopped, %0d depth transfers while dispatch was stopped",
+               stopped_moves[1], stopped_moves[0]);
+      if (stopped_moves[0] < 32 || stopped_moves[1] < 32)
+        fail("stimulus never let one stream run while the other was stopped");
     end
 
     $display("%s: %0d primitives, %0d dispatch entries, %0d depth words, %0d register transfers, %0d cycles",
