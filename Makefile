@@ -109,7 +109,7 @@ $(TILE_BUILD)/8_route.odb: $(TILE_STAMPS)/8_route
 $(TILE_STAMPS)/9_final: $(TILE_BUILD)/8_route.odb flow/common/final.tcl $(TILE_LATE_INPUTS)
 	$(call stamp)
 
-$(TILE_BUILD)/9_final.odb $(TILE_BUILD)/9_final.def $(TILE_BUILD)/9_final.v &: $(TILE_STAMPS)/9_final
+$(TILE_BUILD)/9_final.odb $(TILE_BUILD)/9_final.def $(TILE_BUILD)/9_final.v $(TILE_BUILD)/9_final.spef &: $(TILE_STAMPS)/9_final
 	$(TILE_LATE) LOG=9_final SCRIPT=flow/common/final.tcl
 
 # The layer map's LEF paths count from the DEF's folder, so the technology file is written
@@ -166,8 +166,73 @@ reset-sim:
 
 ci-early: $(TILE_BUILD)/5_place.odb
 	signoff run signoff/hsr_tile.toml --early $(TILE_BUILD)/5_place.odb
-	$(MAKE) top-views top-synth
+	$(MAKE) TILE_VIEW_DB=$(TILE_BUILD)/5_place.odb top-views top-synth
 	signoff run signoff/hsr_top.toml --early build/hsr_top/1_synth.v
 
 # TOP
 -include flow/hsr_top/rules.mk
+
+# PROJECT REPORTS
+# SLVT share, utilization, aspect, scan balance, skew and insertion delay of each level; flat
+# timing of both netlists with each copy's SPEF from the sign-off runs; IR in shift. The tile
+# runs ahead of the top in shift-ir, whose top reads each tile's power from the tile's run.
+REPORT_LEVELS := hsr_tile hsr_top
+.PHONY: physical-report flat-timing shift-ir
+
+physical-report: $(TILE_BUILD)/9_final.odb $(TOP_BUILD)/9_final.odb
+	mkdir -p build/physical_report
+	status=0; for level in $(REPORT_LEVELS); do for mode in func capture; do for corner in ss ff; do \
+	  REPORT_DB=$(abspath build/$$level/9_final.odb) REPORT_SPEF=$(abspath build/$$level/9_final.spef) \
+	  REPORT_SDC=$(abspath constraints/$${level}_$$mode.sdc) REPORT_CORNER=$$corner \
+	  openroad -no_splash -exit -threads 2 -log build/physical_report/$${level}_$${mode}_$$corner.log \
+	    scripts/physical_report.tcl > /dev/null || status=1; \
+	  grep '^PHYSICAL' build/physical_report/$${level}_$${mode}_$$corner.log; \
+	done; done; done; exit $$status
+
+flat-timing:
+	mkdir -p build/flat_timing
+	status=0; for mode in func shift capture; do for corner in ss ff; do \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner sta -no_splash -exit scripts/flat_timing.tcl \
+	    > build/flat_timing/$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep '^FLAT' build/flat_timing/$${mode}_$$corner.log; \
+	done; done; exit $$status
+
+shift-ir: $(TILE_BUILD)/9_final.odb $(TOP_BUILD)/9_final.odb
+	mkdir -p build/shift_ir
+	status=0; for level in $(REPORT_LEVELS); do \
+	  IR_DB=$(abspath build/$$level/9_final.odb) IR_SPEF=$(abspath build/$$level/9_final.spef) \
+	  openroad -no_splash -exit -threads 2 -log build/shift_ir/$$level.log scripts/shift_ir.tcl > /dev/null || status=1; \
+	  grep '^SHIFT_IR' build/shift_ir/$$level.log; \
+	done; exit $$status
+
+# SIGN-OFF
+# Both levels from the checkout to GDS, the command on each, then the project's own checks. A
+# failing check does not stop the rest; make's status reports it.
+.PHONY: signoff signoff-tile signoff-top own-checks
+signoff:
+	$(MAKE) -k signoff-tile signoff-top own-checks
+
+signoff-tile: $(TILE_BUILD)/9_final.gds
+	signoff run signoff/hsr_tile.toml -j 4
+
+signoff-top: signoff-tile $(TOP_BUILD)/9_final.gds
+	signoff run signoff/hsr_top.toml -j 4
+
+own-checks: signoff-top
+	$(MAKE) -k reset-sim scan-sim physical-report flat-timing shift-ir
+
+
+# SCAN CHAINS
+# The description of each level's chains is written from its final database, with the netlist
+# that the shift simulation then flushes. The top's simulation reads the tile's description.
+SCAN_STAGE ?= 9_final
+.PHONY: scan-chains scan-sim
+scan-chains: $(TILE_BUILD)/$(SCAN_STAGE).odb $(TOP_BUILD)/$(SCAN_STAGE).odb
+	SCAN_DB=$(TILE_BUILD)/$(SCAN_STAGE).odb SCAN_NETLIST=build/scan_sim/hsr_tile.v \
+	  openroad -no_splash -exit -threads 2 scripts/scan_chains.tcl
+	SCAN_DB=$(TOP_BUILD)/$(SCAN_STAGE).odb SCAN_NETLIST=build/scan_sim/hsr_top.v \
+	  openroad -no_splash -exit -threads 2 scripts/scan_chains.tcl
+
+scan-sim: scan-chains
+	python3 scripts/scan_shift_sim.py build/scan_sim/hsr_tile.v
+	python3 scripts/scan_shift_sim.py build/scan_sim/hsr_top.v --tile-netlist build/scan_sim/hsr_tile.v

@@ -55,6 +55,10 @@ foreach {clock budget ports} [list \
 # TEST PORTS
 set_input_delay {*}$top -max 1000 [get_ports scan_en]
 set_input_delay {*}$top -min 0 [get_ports scan_en]
+# scan_en is constant in every mode and the sign-off constraints hold it by case analysis, so its
+# gate on scan_out never passes a timed edge. Only this flow constraint, which leaves scan_en free,
+# would see the path.
+set_false_path -from [get_ports scan_en] -to [get_ports scan_out*]
 for {set chain 0} {$chain < 36} {incr chain} {
   set copy [expr {$chain < 32 ? $chain / 8 : 0}]
   set clock [at_mean_arrival scan_clk$copy]

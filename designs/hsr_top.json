@@ -6,6 +6,7 @@
     "rtl/hsr_clock_mux.sv",
     "rtl/hsr_ctrl.sv",
     "rtl/hsr_drain.sv",
+    "rtl/hsr_drain_column.sv",
     "rtl/hsr_evaluator.sv",
     "rtl/hsr_fifo.sv",
     "rtl/hsr_plane.sv",

@@ -115,7 +115,12 @@ Top ports
      - scan chains 0 to 31 (tiles), 32 to 35 (top)
 
 ``scan_out`` is driven low in the RTL. The scan chains are stitched after
-synthesis and ``scan_out`` is then gated by ``scan_en``.
+synthesis and ``scan_out`` is then gated by ``scan_en``. Chains ``4t`` to
+``4t + 3`` run through tile ``t`` and shift on ``scan_clk<t / 2>`` (rounded
+down). Chain 32 holds the register domain's flops, and chains 33 to 35 the
+top's core flops, all on ``scan_clk0``. Each flop passes its scan input
+inverted, so a chain inverts when its length is odd. Lengths and order are
+in the scan chain description that the layout flow writes for each level.
 
 Primitive word
 --------------
@@ -271,7 +276,10 @@ that of view 1, whether or not the pixel-view is covered.
 The two output streams are independent. Backpressure on one never changes
 the content or order of the other, and the unit stalls input acceptance when
 either falls far enough behind. The order of transfers between the two
-streams is free.
+streams is free. Both streams are fed by one read of the planes through
+buffers of six entries each, so a stream that is stopped holds the other
+within a few transfers. A host must not rely on one stream draining while
+the other is held.
 
 Registers
 ---------
@@ -351,6 +359,11 @@ The core minimum covers two synchronizer stages, the spine stages that carry
 the reset to the tiles, and the tile pipeline whose tokens must be dropped
 before the control leaves reset. The register minimum covers two synchronizer
 stages and the handshake state behind them.
+
+With ``test_mode`` at 1 the core and register domains run on ``scan_clk0``
+and tiles ``2k`` and ``2k + 1`` on ``scan_clk<k>``. ``clk`` and ``reg_clk``
+are then unused, every port is timed on ``scan_clk0``, and the reset minimums
+count ``scan_clk0`` cycles.
 
 A domain is in reset from the fourth rising edge of its clock after its
 reset input falls until the second rising edge after it rises. Its ports may
@@ -437,7 +450,9 @@ Tile ports
    * - ``scan_in``, ``scan_out``
      - in, out
      - 4
-     - scan chains, ``scan_out`` driven low in the RTL
+     - scan chains, driven low in the RTL and taken from the chain ends after
+       stitching, so ``scan_out`` toggles in functional mode and the top
+       gates it
 
 Tile ``t`` owns screen rows ``2 * t`` and ``2 * t + 1`` of both views.
 

@@ -436,22 +436,31 @@ the spine and drain paths see no skew between the levels. The planes' clock
 pins hang on the top's register tree with the drain and resolver flops, not
 on a macro tree with the tiles.
 
+The tree builder balances the tiles against the top's flops with delay
+buffers ahead of the core clock mux, where only ``clk`` passes. In shift and
+capture the scan clocks join after them, and the top's flops would then run
+about 300 ps ahead of the tiles. We remove those buffers and put the delay
+after the core and register clock muxes instead, so that every mode sees
+it. The register tree is delayed to the core tree's arrival as well, since
+in capture both run on ``scan_clk0`` and the paths between them are timed
+(R6).
+
 Output timing
 ~~~~~~~~~~~~~
 
-From the ``clk`` port edge, 889 - 27 - 445 = 417 ps remain for the clock
-latency to the dispatch and depth output registers, their clock-to-output and
-the path to the pins. A full core tree would use most of that. The output
-registers are therefore clocked from an early branch near the clock mux, and
-their latency plus clock-to-pin delay is budgeted within 417 ps. The transfer
-into them is timed from the later core flops as an ordinary path, which loses
-the difference in latency.
+Sign-off counts every port budget from the mean clock arrival at the
+registers, and holds the registers on port paths to a window around that
+mean (5% of the period or 30 ps on this kit). The tree's latency is therefore outside the budget. From the mean
+edge, 889 - 27 - 445 = 417 ps remain for the output registers'
+clock-to-output and the path to the ``disp`` and ``depth`` pins, and
+889 - 27 - 360 = 502 ps for the path from the ``prim`` pins to the input
+registers with their setup. The input registers need hold as well, since the
+input's minimum delay is zero from the same mean.
 
-The ``prim_ready`` flop and the registers that take ``prim_data``,
-``disp_ready`` and ``depth_ready`` sit on the same branch, so that every
-register on a ``clk`` port path has one clock arrival. Paths from them into
-the later core flops then need hold margin for the difference, so the branch
-is taken no earlier than the 417 ps budget needs.
+The first plan clocked the output registers from an early branch near the
+clock mux, on the reading that the latency counted against the 445 ps. That
+branch would leave the window, so the port registers stay on the core
+tree.
 
 Modes
 ~~~~~
@@ -553,12 +562,12 @@ own, and the core chains are kept no longer than the tiles'.
    * - ``4t`` to ``4t + 3``
      - tile ``t``, its ``scan_in[0]`` to ``scan_in[3]``
      - ``scan_clk(t / 2)``, rounded down
-   * - 32 to 34
-     - top core
-     - ``scan_clk0``
-   * - 35
+   * - 32
      - top register domain
      - ``scan_clk0``, through the register domain's mux
+   * - 33 to 35
+     - top core
+     - ``scan_clk0``
 
 The rules for stitching:
 

@@ -18,16 +18,26 @@ module hsr_drain
   localparam int VIEW_STEP = WORD_W + 1;  // {cov, tag, depth} of one view
 
   // DRAIN INPUT REGISTER
-  // Tiles that are not draining drive zeros, so the buses are merged with an OR.
+  // Tiles that are not draining drive zeros, so the buses are merged with an OR. Each tile
+  // column is merged in a module of its own, so that synthesis keeps the two side chains apart
+  // and they meet only at this register, below the tiles.
   logic               drain_valid;
   logic [DRAIN_W-1:0] drain_word;
   logic [DRAIN_W-1:0] drain_merged;
+  logic [DRAIN_W-1:0] west_data;
+  logic [DRAIN_W-1:0] east_data;
 
-  always_comb begin
-    drain_merged = '0;
-    for (int t = 0; t < 8; t++)
-      drain_merged = drain_merged | tile_drain_data[DRAIN_W*t +: DRAIN_W];
-  end
+  hsr_drain_column u_west_column (
+    .tile_drain_data (tile_drain_data[0 +: 4*DRAIN_W]),
+    .column_data     (west_data)
+  );
+
+  hsr_drain_column u_east_column (
+    .tile_drain_data (tile_drain_data[4*DRAIN_W +: 4*DRAIN_W]),
+    .column_data     (east_data)
+  );
+
+  assign drain_merged = west_data | east_data;
 
   always_ff @(posedge clk) begin
     if (rst)

@@ -1,6 +1,11 @@
 include = "signoff/hsr_tile.limits.toml"
 design = "designs/hsr_tile.json"
 
+[files]
+synth = "build/hsr_tile/1_synth.v"
+odb = "build/hsr_tile/9_final.odb"
+gds = "build/hsr_tile/9_final.gds"
+
 [[inserted]]
 hold = { scan_en = 0 }
 stage = "layout"

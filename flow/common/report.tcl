@@ -16,13 +16,13 @@ proc report_worst_paths {count} {
   }
 }
 
-# Share of each threshold voltage among the cells, taps left out.
+# Share of each threshold voltage among the cells, taps, fill and decap left out.
 proc report_vt_share {} {
   set counts {L 0 R 0 SL 0}
   set total 0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match TAPCELL* $master] || ![regexp {_ASAP7_75t_(\w+)$} $master -> vt]} continue
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} $master] || ![regexp {_ASAP7_75t_(\w+)$} $master -> vt]} continue
     dict incr counts $vt
     incr total
   }

@@ -95,7 +95,7 @@ while {[llength $items] > $fanout} {
   set next {}
   foreach group [halves $items $fanout] {
     set name "scan_en_tree_${level}_$count"
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_out]
     set buffer [odb::dbInst_create $block $buffer_master $name]
     [$buffer findITerm Y] connect $net
     set x 0

@@ -39,3 +39,23 @@ proc read_lefs {} {
 proc set_wire_estimates {} {
   source $::platform/setRC.tcl
 }
+
+# LIBERTY, SLOW AND FAST CORNERS
+# From the clock tree on, hold is repaired at the fast corner beside setup at the slow one. The
+# planes' one typical view serves both, with the derates that the constraints put on it.
+proc read_corner_libraries {} {
+  global platform tile_views
+  source $platform/liberty_suppressions.tcl
+  define_corners slow fast
+  foreach {corner tag view} {slow SS ss fast FF ff} {
+    foreach vt {LVT RVT SLVT} {
+      foreach lib [list AO_${vt}_${tag}_nldm_211120.lib.gz INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
+                     OA_${vt}_${tag}_nldm_211120.lib.gz SEQ_${vt}_${tag}_nldm_220123.lib \
+                     SIMPLE_${vt}_${tag}_nldm_211120.lib.gz] {
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_$lib
+      }
+    }
+    read_liberty -corner $corner $platform/lib/NLDM/fakeram7_256x34.lib
+    read_liberty -corner $corner $tile_views/hsr_tile_$view.lib
+  }
+}

@@ -5,7 +5,7 @@ TOP_STAMPS    := $(TOP_BUILD)/stamps
 TOP_CORES     := 6
 ORFS_HOME     ?= /opt/orfs/flow
 TILE_VIEWS    ?= $(TOP_BUILD)/views
-TILE_VIEW_DB  ?= build/hsr_tile/5_place.odb
+TILE_VIEW_DB  ?= build/hsr_tile/9_final.odb
 TILE_VIEW_SDC ?= constraints/hsr_tile_func.sdc
 
 TOP_ENV       = PROJECT_ROOT=$(CURDIR) TOP_BUILD=$(abspath $(TOP_BUILD)) TILE_VIEWS=$(abspath $(TILE_VIEWS))
@@ -18,8 +18,9 @@ TILE_VIEW_FILES = $(TILE_VIEWS)/hsr_tile.lef $(foreach corner,ss tt ff,$(TILE_VI
 .PHONY: top-views top-synth top-floorplan top-pdn top-scan top-place top-report top-image top-channel top-check top-clean
 
 # TILE VIEWS
-# The abstract and one Liberty view a corner come from the tile's placed database. Its own
-# rule may rebuild it, so while another run owns the tile, give make -o $(TILE_VIEW_DB).
+# The abstract and one Liberty view a corner come from the tile's final database and its SPEF
+# (CI takes them from the placed one). Its own rule may rebuild it, so while another run owns
+# the tile, give make -o $(TILE_VIEW_DB).
 top-views: $(TILE_VIEW_FILES)
 
 $(TOP_STAMPS)/views: $(TILE_VIEW_DB) $(wildcard $(basename $(TILE_VIEW_DB)).spef) $(TILE_VIEW_SDC) \
@@ -105,3 +106,49 @@ top-check: $(TOP_BUILD)/5_place.odb
 
 top-clean:
 	rm -rf $(TOP_BUILD) $(TOP_ORFS)
+
+# CLOCK TREE, ROUTING AND FINAL STAGES
+# These load the fast corner beside the slow one, with the tile's view of each. The top's global
+# route was still overflowing after ten extra passes with the tile's track reserve (0.3, and 0.5
+# on M2), where its placed route had run clean at 0.25 on every layer.
+TOP_LATE_ENV = $(TOP_ENV) LEVEL_OPEN=$(abspath $(TOP_FLOW)/open.tcl) FLOW_DIR=$(abspath $(TOP_FLOW)) \
+  SDC=$(abspath $(TOP_SDC)) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 BUILD_DIR=$(abspath $(TOP_BUILD)) \
+  ROUTE_ADJUSTMENT=0.25 ROUTE_ADJUSTMENT_M2=0.25
+TOP_LATE_RUN = $(TOP_LATE_ENV) openroad -no_splash -exit -threads $(TOP_CORES)
+TOP_LATE_INPUTS = $(TOP_FLOW)/open.tcl $(TOP_FLOW)/libraries.tcl flow/common/report.tcl $(TOP_SDC) \
+  $(TILE_VIEWS)/hsr_tile_ss.lib $(TILE_VIEWS)/hsr_tile_ff.lib FORCE
+
+.PHONY: top-cts top-grt top-route top-final top-gds
+top-cts: $(TOP_BUILD)/6_cts.odb
+top-grt: $(TOP_BUILD)/7_grt.odb
+top-route: $(TOP_BUILD)/8_route.odb
+top-final: $(TOP_BUILD)/9_final.odb
+top-gds: $(TOP_BUILD)/9_final.gds
+
+$(TOP_STAMPS)/6_cts: $(TOP_BUILD)/5_place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/balance_clocks.tcl $(TOP_LATE_INPUTS)
+	$(call stamp)
+
+$(TOP_BUILD)/6_cts.odb: $(TOP_STAMPS)/6_cts
+	$(TOP_LATE_RUN) -log $(TOP_BUILD)/logs/6_cts.log $(TOP_FLOW)/cts.tcl
+
+$(TOP_STAMPS)/7_grt: $(TOP_BUILD)/6_cts.odb flow/common/global_route.tcl $(TOP_LATE_INPUTS)
+	$(call stamp)
+
+$(TOP_BUILD)/7_grt.odb: $(TOP_STAMPS)/7_grt
+	STAGE_IN=6_cts.odb $(TOP_LATE_RUN) -log $(TOP_BUILD)/logs/7_grt.log flow/common/global_route.tcl
+
+$(TOP_STAMPS)/8_route: $(TOP_BUILD)/7_grt.odb flow/common/detail_route.tcl $(TOP_LATE_INPUTS)
+	$(call stamp)
+
+$(TOP_BUILD)/8_route.odb: $(TOP_STAMPS)/8_route
+	$(TOP_LATE_RUN) -log $(TOP_BUILD)/logs/8_route.log flow/common/detail_route.tcl
+
+$(TOP_STAMPS)/9_final: $(TOP_BUILD)/8_route.odb flow/common/final.tcl $(TOP_LATE_INPUTS)
+	$(call stamp)
+
+$(TOP_BUILD)/9_final.odb $(TOP_BUILD)/9_final.def $(TOP_BUILD)/9_final.v &: $(TOP_STAMPS)/9_final
+	$(TOP_LATE_RUN) -log $(TOP_BUILD)/logs/9_final.log flow/common/final.tcl
+
+# The planes have no layout of their own in the kit, so their cells stay empty in the stream.
+$(TOP_BUILD)/9_final.gds: $(TOP_BUILD)/9_final.def $(TILE_BUILD)/9_final.gds
+	GDS_ALLOW_EMPTY=fakeram7_256x34 $(call stream,hsr_top,$(KIT)/lef/fakeram7_256x34.lef $(abspath $(TILE_VIEWS))/hsr_tile.lef,$(abspath $(TILE_BUILD))/9_final.gds)

@@ -112,7 +112,7 @@ foreach name [lsort -dictionary [dict keys $spine_nets]] {
   for {set level 0} {$level <= $highest} {incr level} {
     set repeater_name "spine_repeater_${index}_$level"
     set repeater [odb::dbInst_create $block $repeater_master $repeater_name]
-    set output [odb::dbNet_create $block $repeater_name]
+    set output [odb::dbNet_create $block ${repeater_name}_out]
     [$repeater findITerm A] connect $upstream
     [$repeater findITerm Y] connect $output
     $repeater setLocation $x [on_row [expr {[lindex $levels $level] + $row_offset}]]

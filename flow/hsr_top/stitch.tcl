@@ -1,3 +1,22 @@
+# Removes a net that drives nothing, then each driver that is left driving nothing.
+proc remove_dead_drivers {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { return }
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    odb::dbNet_destroy $net
+    if {$driver eq ""} { return }
+    set upstream "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set upstream [$iterm getNet] }
+    }
+    odb::dbInst_destroy $driver
+    set net $upstream
+  }
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set scan_enable [[$block findBTerm scan_en] getNet]
@@ -86,9 +105,13 @@ foreach chain $chains {
     }
   }
 
-  # scan_out is gated by scan_en, so it stays low in functional mode.
+  # scan_out is gated by scan_en, so it stays low in functional mode. The tie-low that drove the
+  # port before stitching is removed with its buffers, or the netlist would keep it on a net of the
+  # port's name.
   set output [$block findBTerm "scan_out\[$index\]"]
+  set tied [$output getNet]
   $output disconnect
+  remove_dead_drivers $tied
   set gated [odb::dbNet_create $block "scan_out_$index"]
   $output connect $gated
   set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$index"]

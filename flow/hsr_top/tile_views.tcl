@@ -32,6 +32,11 @@ set filtered $views/hsr_tile_views.sdc
 set sink [open $filtered w]
 puts $sink [join $kept "\n"]
 close $sink
+# Once the tile has its tree, the port budgets count from its registers' mean arrival.
+set clock_loads [llength [[[[ord::get_db_block] findBTerm clk] getNet] getITerms]]
+if {$clock_loads <= 64} {
+  set ::clock_tree_built 1
+}
 read_sdc $filtered
 
 # PARASITICS
@@ -48,7 +53,6 @@ if {[file exists $spef]} {
 # max_clock_tree_path from the graph's clock arrivals. Those run through the unbuffered gated
 # nets (one gate in the drain buffer drives 560 flops, 1.7 ns at SS), so the gates' CLK to
 # GCLK arcs are set to zero and the view gives the ideal clock's tree path of zero.
-set clock_loads [llength [[[[ord::get_db_block] findBTerm clk] getNet] getITerms]]
 if {$clock_loads <= 64} {
   set_propagated_clock [all_clocks]
 } else {

@@ -1,0 +1,167 @@
+# LATENCY BETWEEN LEVELS
+# The tree builder balances the tiles against the top's flops with delay buffers ahead of the
+# core clock mux, so on the functional clock only. In shift and capture the scan clocks enter
+# after them, and the top's flops would then run a few hundred ps ahead of the tiles. The
+# builder's delay buffers are therefore removed, and the delay is put after the core and
+# register clock muxes, where every mode passes through it. All arrivals are the late ones at
+# the slow corner.
+set block [ord::get_db_block]
+set delay_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match *delaybuf_* [$inst getName]]} {
+    lappend delay_buffers [$inst getName]
+  }
+}
+if {[llength $delay_buffers]} {
+  remove_buffers {*}$delay_buffers
+}
+puts "BALANCE removed [llength $delay_buffers] delay buffers of the tree builder"
+
+proc tile_insertion {view} {
+  set source [open $view]
+  set text [read $source]
+  close $source
+  set pattern {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}
+  if {![regexp $pattern $text -> value]} {
+    error "$view has no max_clock_tree_path"
+  }
+  return $value
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# Flop clock pins below a clock tree pin, through buffers and clock gates
+proc flops_below {iterm} {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {[string match SDF* $master] || [string match DFF* $master]} {
+    return [list [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]]
+  }
+  if {$master in {hsr_tile fakeram7_256x34}} {
+    return {}
+  }
+  set pins {}
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    foreach load [[$output getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        lappend pins {*}[flops_below $load]
+      }
+    }
+  }
+  return $pins
+}
+
+# One BUFx12 between a net and some of its loads, placed at the net's driver. It goes in by odb,
+# since insert_buffer crashes while naming a buffer in this hierarchy.
+proc delay_loads {net loads name} {
+  set block [ord::get_db_block]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
+  set delayed [odb::dbNet_create $block ${name}_out]
+  $delayed setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $delayed
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $delayed
+  $buffer setLocation {*}[$driver getLocation]
+  $buffer setPlacementStatus PLACED
+  return $delayed
+}
+
+# Delays the early subtrees under a net until each comes within half a buffer of the latest.
+proc balance_subtrees {net_name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $net_name]
+  set groups {}
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} continue
+    set pins [flops_below $load]
+    if {[llength $pins]} {
+      lappend groups [list $load $pins]
+    }
+  }
+  estimate_parasitics -placement
+  set latest 0
+  foreach group $groups {
+    set latest [expr {max($latest, [mean_arrival [lindex $group 1]])}]
+  }
+  set index 0
+  foreach group $groups {
+    lassign $group load pins
+    set added 0
+    set arrival [mean_arrival $pins]
+    set subtree_net $net
+    while {$latest - $arrival >= 12 && $added < 20} {
+      set subtree_net [delay_loads $subtree_net [list $load] ${net_name}_subtree${index}_$added]
+      incr added
+      estimate_parasitics -placement
+      set arrival [mean_arrival $pins]
+    }
+    puts [format "BALANCE %s subtree at %s: %d flops, %d buffers, %.1f ps against %.1f ps" $net_name \
+      [[$load getInst] getName] [llength $pins] $added $arrival $latest]
+    incr index
+  }
+}
+
+# Delays the whole tree at its root until its flops come within half a buffer of the target.
+proc delay_root {net_name pins target} {
+  set block [ord::get_db_block]
+  set added 0
+  while {1} {
+    estimate_parasitics -placement
+    set arrival [mean_arrival $pins]
+    if {$target - $arrival < 12 || $added >= 40} break
+    set net [$block findNet $net_name]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    delay_loads $net $loads ${net_name}_delay$added
+    incr added
+  }
+  puts [format "BALANCE %s: %d buffers, flops at %.1f ps against %.1f ps" $net_name $added $arrival $target]
+  return $arrival
+}
+
+# Register clock pins of one clock, macros apart
+proc flop_clock_pins {clock} {
+  set pins {}
+  foreach pin [get_pins -quiet [all_registers -clock [get_clocks $clock] -clock_pins]] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ni {hsr_tile fakeram7_256x34}} {
+      lappend pins $pin
+    }
+  }
+  if {![llength $pins]} {
+    error "no flop is clocked by $clock"
+  }
+  return $pins
+}
+
+# MEASURE AND DELAY
+# Arrivals are read on the functional clocks. Past the muxes, the scan clocks take the same
+# paths.
+set_case_analysis 0 [get_ports test_mode]
+balance_subtrees core_clk
+balance_subtrees register_clk
+estimate_parasitics -placement
+set tile_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "hsr_tile"} {
+    lappend tile_pins [get_pins [$inst getName]/clk]
+  }
+}
+set tiles [expr {[mean_arrival $tile_pins] + [tile_insertion $::tile_views/hsr_tile_ss.lib]}]
+puts [format "BALANCE tile clk pins at %.1f ps, tile flops at %.1f ps" [mean_arrival $tile_pins] $tiles]
+set core [delay_root core_clk [flop_clock_pins clk] $tiles]
+delay_root register_clk [flop_clock_pins reg_clk] $core
+
+unset_case_analysis [get_ports test_mode]
