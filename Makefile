@@ -112,6 +112,19 @@ $(TILE_STAMPS)/9_final: $(TILE_BUILD)/8_route.odb flow/common/final.tcl $(TILE_L
 $(TILE_BUILD)/9_final.odb $(TILE_BUILD)/9_final.def $(TILE_BUILD)/9_final.v $(TILE_BUILD)/9_final.spef &: $(TILE_STAMPS)/9_final
 	$(TILE_LATE) LOG=9_final SCRIPT=flow/common/final.tcl
 
+# ECO on the routed tile: input port buffers and the last hold repair, routed incrementally.
+.PHONY: tile-eco
+tile-eco: $(TILE_BUILD)/10_eco.gds
+
+$(TILE_STAMPS)/10_eco: $(TILE_BUILD)/9_final.odb $(TILE_BUILD)/9_final.spef flow/common/eco.tcl $(TILE_LATE_INPUTS)
+	$(call stamp)
+
+$(TILE_BUILD)/10_eco.odb $(TILE_BUILD)/10_eco.def $(TILE_BUILD)/10_eco.v $(TILE_BUILD)/10_eco.spef &: $(TILE_STAMPS)/10_eco
+	$(TILE_LATE) LOG=10_eco SCRIPT=flow/common/eco.tcl
+
+$(TILE_BUILD)/10_eco.gds: $(TILE_BUILD)/10_eco.def
+	$(call stream,hsr_tile,,)
+
 # The layer map's LEF paths count from the DEF's folder, so the technology file is written
 # beside the DEF.
 KIT := $(ORFS_HOME)/platforms/asap7
@@ -132,10 +145,10 @@ $(TILE_BUILD)/9_final.gds: $(TILE_BUILD)/9_final.def
 tile-check: $(TILE_BUILD)/5_place.odb
 	$(TILE_STAGE) LOG=check_floorplan SCRIPT=scripts/check_floorplan.tcl CHECK_DB=$(abspath $<)
 
-tile-image: $(TILE_BUILD)/5_place.png
-
-$(TILE_BUILD)/5_place.png: $(TILE_BUILD)/5_place.odb $(TILE_FLOW)/image.tcl
-	$(TILE_STAGE) LOG=5_place_image SCRIPT=$(TILE_FLOW)/image.tcl
+# A picture of one stage's database, 5_place unless IMAGE_STAGE names another
+IMAGE_STAGE ?= 5_place
+tile-image: $(TILE_BUILD)/$(IMAGE_STAGE).odb $(TILE_FLOW)/image.tcl
+	$(TILE_STAGE) LOG=$(IMAGE_STAGE)_image SCRIPT=$(TILE_FLOW)/image.tcl IMAGE_STAGE=$(IMAGE_STAGE)
 
 tile-clean:
 	rm -rf $(TILE_BUILD) $(TILE_ORFS)
@@ -212,7 +225,7 @@ shift-ir: $(TILE_BUILD)/9_final.odb $(TOP_BUILD)/9_final.odb
 signoff:
 	$(MAKE) -k signoff-tile signoff-top own-checks
 
-signoff-tile: $(TILE_BUILD)/9_final.gds
+signoff-tile: $(TILE_BUILD)/10_eco.gds
 	signoff run signoff/hsr_tile.toml -j 4
 
 signoff-top: signoff-tile $(TOP_BUILD)/9_final.gds

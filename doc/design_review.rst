@@ -187,9 +187,11 @@ where each stands now.
        most of that.
      - The dispatch and depth output registers are clocked from an early
        branch near the clock mux.
-     - Open. The rule is in the plan. Timing after clock tree synthesis has
-       not been run.
-     - Sign-off port budgets at SS after the tree. Skew script.
+     - Withdrawn. Sign-off counts port budgets from the registers' mean
+       clock arrival, so the latency is outside the 445 ps, and an early
+       branch would put the output registers outside the port skew window.
+       The plan's output timing section now says so.
+     - Sign-off port budgets and clocks check at SS after the tree.
    * - S4
      - The change from staggered shift to aligned capture was neither
        constrained nor specified.
@@ -244,3 +246,79 @@ were settled there and in the testbench.
        ``reg_clk`` cycles after ``rst_n`` rises can belong to a cleared
        write.
      - Top bench, resets run (core reset at every offset of a transfer).
+
+Found in layout
+---------------
+
+The first pass through clock tree and routing found three faults in the
+plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 30 36
+
+   * -
+     - failing case
+     - fix
+     - covered by
+   * - L1
+     - The drain OR of all eight tiles was synthesized as one tree, so an
+       OR4 of the west column in the west strip fed an OR5 in the east strip
+       at the same height. Nothing below M7 crosses a tile, and 80 nets
+       overflowed global route over tile 1.
+     - One ``hsr_drain_column`` a column, kept as its own module, so that
+       the two chains meet only at the drain register in the south strip.
+     - Top global route after the tree. Still open: the top's global route
+       after the tree overflows over tile 1 with buffers that repair puts
+       between the west strip and the channel.
+   * - L2
+     - The tree builder's delay buffers sit ahead of the core clock mux, on
+       ``clk`` only. In shift and capture the top's flops ran about 300 ps
+       ahead of the tiles, and 4,893 hold buffers followed.
+     - flow/hsr_top/balance_clocks.tcl moves the delay after the core and
+       register muxes, and delays the register tree to the core tree's
+       arrival (R6).
+     - Top clock tree stage, BALANCE lines (tiles 669.5 ps, core 676.5 ps,
+       register 676.5 ps at SS). Flat timing not run yet.
+   * - L3
+     - The top's flops sit about 680 ps down the tree to meet the tiles, and
+       the port paths carry 5% OCV on all of it, without pessimism removal.
+       The ``prim_data`` inputs then need about 80 ps of hold at FF, which
+       took seven BUFx2 an input and filled the south strip.
+     - The kit's hold cells (HB1 to HB4) are allowed in the top's repair.
+       The tree's latency itself is not reduced yet.
+     - Top clock tree stage: 2,591 hold buffers on ``prim_data`` before, 49
+       resized cells after.
+
+Results of the first pass
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - finding
+     - run
+     - result
+   * - R6
+     - Top sign-off, hold at FF in shift and capture
+     - Not run: the top was not routed in this pass.
+   * - R9
+     - Top sign-off, shift setup at SS
+     - Not run, as R6.
+   * - R10
+     - Global route of the placed top (make top-channel)
+     - No overflow, M3 at 36%. After the clock tree the top's global route
+       overflows over tile 1 (L1), so this stays open.
+   * - R11
+     - Top clock tree balance; flat timing
+     - Tile flops land at 669.5 ps at SS and the top's core flops at
+       676.5 ps. Flat timing on the final netlists was not run.
+   * - R12
+     - Top sign-off IR at the plane pins
+     - Not run, as R6.
+   * - R13
+     - Routed tile, sign-off placement figures
+     - 87.9 x 123.1 um (aspect 1.40); 59.0% placed, 65.7% after 4,801 hold
+       buffers.
+

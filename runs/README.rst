@@ -2,11 +2,12 @@ Runs
 ====
 
 Every figure is at SS (0.63 V, 100 C) with 5% OCV and 27 ps setup
-uncertainty, and with ideal clocks, since no clock tree is built yet. Hold is
-at ideal clocks with 8 ps and before any hold repair. Area is the placed
-standard-cell area without taps. The top's figures rest on Liberty views of
-the placed tile and on the typical-only fakeram7_256x34 model, so they are
-estimates.
+uncertainty. Hold is at FF with 8 ps. Up to placement the clocks are ideal
+and hold is before repair; from the clock tree on, clocks are propagated and
+the flow's figures use estimated parasitics, while sign-off's use extracted
+ones. Area is the placed standard-cell area without taps, fill or decap.
+The top's figures rest on Liberty views of the tile and on the typical-only
+fakeram7_256x34 model, so they are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -83,3 +84,66 @@ estimates.
      - not run
      - not kept
      - Top placement at 1.125 GHz
+   * - tile, clock tree, 10 ps hold margin
+     - clock tree
+     - not kept
+     - not kept
+     - 6,379 hold buffers
+     - not run
+     - not run
+     - +7.3%
+     - Tile clock tree, routing and first sign-off
+   * - tile, commit 3a5c1c7
+     - clock tree
+     - +6.2
+     - 0
+     - +3.0
+     - not run
+     - not run
+     - 6,791
+     - Tile clock tree, routing and first sign-off
+   * - tile, commit 3a5c1c7
+     - global route
+     - +1.6
+     - 0
+     - +3.7
+     - 0
+     - not run
+     - 6,816
+     - Tile clock tree, routing and first sign-off
+   * - tile, commit 3a5c1c7, sign-off
+     - GDS, full sign-off
+     - +12.5
+     - 0
+     - -2.3
+     - 0
+     - 0 judged, 12,239 stock
+     - 6,771
+     - Tile clock tree, routing and first sign-off
+   * - top, tree builder's delay ahead of the mux
+     - clock tree
+     - -102.9 (scan_en to scan_out, flow only)
+     - -2,668.1
+     - 4,893 hold buffers
+     - not run
+     - not run
+     - not kept
+     - Top clock tree and global route
+   * - top, delay after the muxes, BUFx2 hold repair
+     - clock tree
+     - -14.5
+     - -14.8
+     - 3,896 hold buffers
+     - not converging
+     - not run
+     - not kept
+     - Top clock tree and global route
+   * - top, hold cells, column drain OR
+     - clock tree
+     - +4.2
+     - 0
+     - -99.7
+     - not converging
+     - not run
+     - not kept
+     - Top clock tree and global route

@@ -1,7 +1,8 @@
 source $::env(FLOW_DIR)/../common/open.tcl
-open_stage 5_place.odb
+set stage $::env(IMAGE_STAGE)
+open_stage $stage.odb
 
-write_def $build/5_place.def
+write_def $build/${stage}_image.def
 exec $::env(PYTHON_EXE) $::env(FLOW_DIR)/../common/layout_image.py \
-  $build/5_place.def $build/5_place.png $platform 480
-puts "IMAGE [file size $build/5_place.png] bytes"
+  $build/${stage}_image.def $build/$stage.png $platform 480
+puts "IMAGE [file size $build/$stage.png] bytes"

@@ -1,0 +1,88 @@
+Tile clock tree, routing and first sign-off
+===========================================
+
+The tile was taken from placement to GDS with flow/hsr_tile/cts.tcl and the
+common global route, detailed route and final stages, then through a full
+``signoff run``. RTL and scripts are those of commit 3a5c1c7, except the
+Makefile's ECO stage, which came after.
+
+Clock tree
+----------
+
+The tree is BUFx12 in LVT, estimated as M5 wire. The first tree left 4,615
+hold endpoints at FF, down to -67 ps. Most were scan links (1,489 SI pins)
+and input ports with zero minimum delay (528 D pins), because the gated
+branches of the tree arrive up to 138 ps apart. A hold margin of 10 ps then
+took 6,379 buffers (+7.3% area). We cut the margin to 5 ps, which flat timing
+still covers by the figures seen on this kit, and the repair took 4,801
+buffers (+5.4%, 65% utilization).
+
+::
+
+    Clock clk
+      302.9 source latency u_tile_drain/token_last$_DFF_P_/CLK ^
+     -111.8 target latency u_tile_drain/g_buffer[2].u_gate/u_icg/CLK ^
+    [INFO RSZ-0032] Inserted 4801 hold buffers.
+    worst slack max 6.2
+    worst slack min 3.0
+
+Routing
+-------
+
+Global route at 0.3 (0.5 on M2) ran without overflow: M2 57%, M3 56%, M4 24%,
+M5 21%, M6 1.4%. Detailed route took 118 minutes on 8 threads, with 13,288
+violations after the first pass, 1,004 after the third and none at the end.
+Antenna checks found nothing.
+
+First fill placement stopped with ``DPL-0050 No fillers found for RVTN``,
+since each threshold's rows take fill of their own implant, so fill is now
+drawn from all three flavours.
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - setup, func (ps)
+     - +12.5
+     - +221.8
+     - +264.7
+   * - setup, shift (ps)
+     - +1017.7
+     - +1070.5
+     - +1097.4
+   * - setup, capture (ps)
+     - +542.8
+     - +730.8
+     - +818.8
+   * - hold, func and shift (ps)
+     - +14.4
+     - +5.9
+     - -2.3
+   * - hold, capture (ps)
+     - +13.2
+     - +5.3
+     - -2.3
+
+Clock latency 265 ps at SS, skew 45.7 ps, port skew 23.0 ps, clock-pin slew
+27.6 ps. Power 17.25 mW in the workload. DRC 0 judged markers (12,239 in
+rules that stock blocks break too), router 0, LVS clean by trace. 49,147
+placed cells, 65.7% utilization, SLVT 21.5%.
+
+Misses:
+
+- ``ir``: VSS drop 0.312% (2.19 mV at clkbuf_leaf_84_clk_regs) against 0.3%,
+  on the stock grid. VDD is within the limit.
+- ``slack``: one hold endpoint at FF by 2.3 ps,
+  u_tile_in/edge_step[14] to an evaluator's SI pin.
+- ``electrical``: beat_data[0], beat_data[1], beat_valid and rst reach logic
+  without a buffer, since timing repair took theirs away.
+
+The ECO stage (flow/common/eco.tcl) puts a buffer back on each of those ports
+and repairs hold on the extracted database. The grid miss needs denser M5 and
+M6 straps from the power grid stage on, which was not run in this pass.
