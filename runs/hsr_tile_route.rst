@@ -86,3 +86,26 @@ Misses:
 The ECO stage (flow/common/eco.tcl) puts a buffer back on each of those ports
 and repairs hold on the extracted database. The grid miss needs denser M5 and
 M6 straps from the power grid stage on, which was not run in this pass.
+
+Project scripts
+---------------
+
+On the same routed database:
+
+::
+
+    PHYSICAL slvt_share     21.50% (10569 of 49147)                     <= 25%            pass
+    PHYSICAL utilization    65.3% cells, 65.7% with taps                60% (-3, +5)      FAIL
+    PHYSICAL aspect         1.400 (87.912 x 123.120 um)                 1.4 +-1%          pass
+    PHYSICAL scan_balance   1682, 1682, 1682, 1682 flops, 0.00% spread  within 5%         pass
+    PHYSICAL insertion clk  261.4 / 285.4 / 310.0 ps at 6728 registers  min / mean / max  report
+    PHYSICAL skew clk       48.6 ps, 86.2 ps with derates                                 report
+    SCAN SIM PASS (82 s)
+    SHIFT_IR VDD       3.819   0.606%     96997 FAIL
+    SHIFT_IR VSS       4.006   0.636%     96997 FAIL
+
+The shift trace covers every pin. The shift IR script reads about twice
+sign-off's drop for the same power and has not been reconciled with it; both
+say the stock grid is too weak for the tile's share. The hold buffers took
+utilization from 59.0% to 65.3%.
+

@@ -123,7 +123,7 @@ foreach inst [sta::network_leaf_instances] {
     fakeram7_256x34 { set watts 4e-3 }
     hsr_tile { set watts [expr {$tile_mw * 1e-3}] }
     default {
-      if {[$inst liberty_cell] eq "NULL" && [regexp {^(TAPCELL|FILLER)} $master]} continue
+      if {[$inst liberty_cell] eq "NULL" && [regexp {^(TAPCELL|FILLER|DECAP)} $master]} continue
       if {[$inst liberty_cell] eq "NULL"} { stop "no Liberty view for [get_full_name $inst] ($master)" }
       set watts [lindex [sta::instance_power $inst $scene] 3]
     }

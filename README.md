@@ -34,11 +34,11 @@ are estimates.
 | top setup and hold | as the tile | after the tree, estimated: setup +4.2 ps, hold -99.7 ps on the tiles' scan inputs | "Top clock tree and global route" |
 | SLVT share | at most 25% of cells | tile 21.5% routed; top 20.1% after the tree | both records |
 | static IR, functional | 3% a rail at 1.25 x power, split top 2.1% and tile 0.3% at 1 x | tile VSS 0.312%, VDD within 0.3%; top not run | "Tile clock tree, routing and first sign-off" |
-| static IR, shift | as functional | not run on final databases | |
-| tile scan balance | within 5% of the longest chain | 4 x 1,682 flops | scan chain description |
+| static IR, shift | as functional (tile 0.375% at 1.25 x) | tile VDD 0.606%, VSS 0.636% at 1.25 x shift power, before the ECO; top not run | make shift-ir, tile |
+| tile scan balance | within 5% of the longest chain | 4 x 1,682 flops; every chain of both levels shifts in simulation (top on its clock-tree netlist) | make scan-sim |
 | tile cells | 22,000 planned | 43,135 after synthesis, 49,147 placed with 4,801 hold buffers | tile sign-off |
 | top cells (without tiles) | 15,000 planned | 24,354 after the tree | "Top clock tree and global route" |
-| tile outline | aspect 1.4 at 60% utilization | 87.9 x 123.1 um, 59.0% placed, 65.7% routed | tile sign-off |
+| tile outline | aspect 1.4 at 60% utilization | 87.9 x 123.1 um (1.400), 59.0% placed, 65.3% of cells routed after 4,801 hold buffers | make physical-report, tile |
 | die | 160 x 430 um planned | 204.1 x 567.0 um | "Top clock tree and global route" |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | signoff coverage |
 
@@ -54,9 +54,10 @@ Closed:
   control output is unknown after reset. It runs in CI.
 - The tile from synthesis to GDS: clock tree, routing, fill, extraction and
   a full `signoff run` with 27 checks passing.
-- Scan chain description and scan shift simulation through every chain of
-  both levels on placed netlists; physical report, flat timing and shift IR
-  scripts, shown to fail on bad inputs.
+- Scan chain description and scan shift simulation: the tile's four chains
+  pass on its routed netlist and the top's 36 on its clock-tree netlist.
+  Physical report, flat timing and shift IR scripts are written and shown to
+  fail on bad inputs.
 
 Open:
 - The tile misses IR on VSS (0.312% against 0.3%) on the stock grid, one hold
@@ -68,8 +69,12 @@ Open:
   and global route"). Routing, GDS and sign-off of the top are not done.
 - Hold on the tiles' scan inputs at the top (-99.7 ps, estimated), and the
   680 ps top clock latency that the port paths pay OCV on.
-- Flat timing, shift IR and the scan shift simulation have not run on final
-  netlists of both levels; R6, R9, R11 and R12 have no result yet.
+- The routed tile misses its shift IR share (0.636% against 0.375%) and
+  its 60% utilization (65.3% after hold repair).
+- Flat timing has not run, and shift IR and the scan shift simulation have
+  not run on a final top; R6, R9, R11 and R12 have no result yet.
+- The tile ECO (make tile-eco) was still in detailed routing at the end of
+  this pass, so its result has not been signed off.
 - The RTL is not frozen: the top's routing may still call for changes.
 - The shift-to-capture sequence ("Sculpin-HSR plan", Shift to capture) is not
   simulated.
