@@ -19,8 +19,9 @@ tree does not converge, so it has no routed database, GDS or sign-off run.
 
 ## Targets and results
 
-Figures come from commit `3a5c1c7` and the runs named (runs/README.rst holds
-the run table). Tile figures are from the full `signoff run` on its routed
+Layout and sign-off figures come from the scripts of commit `3a5c1c7`, the
+project-script figures (make physical-report, scan-sim, shift-ir) from commit
+`a996ccf`, and the runs named (runs/README.rst holds the run table). Tile figures are from the full `signoff run` on its routed
 database before the ECO; top figures are from its clock-tree stage and rest on
 the tile's Liberty views and the typical-only fakeram7_256x34 model, so they
 are estimates.
