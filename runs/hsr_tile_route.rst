@@ -41,6 +41,12 @@ drawn from all three flavours.
 Sign-off
 --------
 
+The run gave SIGNOFF FAIL with 15 checks passed. Ten more (gatesim, equiv,
+rtl, routing, antenna, power, drc, lvs, parasitics, clocks) had every item
+pass and failed only on their pending rows from before routing, which are
+now removed. The summary is in hsr_tile_signoff_summary.txt, the failing
+hold path in hsr_tile_route_hold_path.txt.
+
 .. list-table::
    :header-rows: 1
 

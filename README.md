@@ -54,7 +54,10 @@ Closed:
 - Four-state reset simulation in Icarus at both levels (make reset-sim): no
   control output is unknown after reset. It runs in CI.
 - The tile from synthesis to GDS: clock tree, routing, fill, extraction and
-  a full `signoff run` with 27 checks passing.
+  a full `signoff run`. 15 checks passed outright, and 10 more (gatesim,
+  equiv, rtl, routing, antenna, power, drc, lvs, parasitics, clocks) had every
+  item pass but failed on pending rows left from before routing, which are
+  now removed.
 - Scan chain description and scan shift simulation: the tile's four chains
   pass on its routed netlist and the top's 36 on its clock-tree netlist.
   Physical report, flat timing and shift IR scripts are written and shown to
