@@ -90,7 +90,12 @@ Misses:
   without a buffer, since timing repair took theirs away.
 
 The ECO stage (flow/common/eco.tcl) puts a buffer back on each of those ports
-and repairs hold on the extracted database. The grid miss needs denser M5 and
+and repairs hold on the extracted database. Its first run added the four port
+buffers and 342 hold buffers (339 endpoints under the 5 ps margin), and then
+routed again every net of a cell that legalization had moved, 1,656 nets. That
+route had 538 violations after three passes and 80 minutes, on a loaded
+machine, when this pass ended, so the ECO has no result yet. Re-routing only
+the nets of new cells, with the neighbours held, should shorten it. The grid miss needs denser M5 and
 M6 straps from the power grid stage on, which was not run in this pass.
 
 Project scripts

@@ -77,8 +77,8 @@ Open:
   its 60% utilization (65.3% after hold repair).
 - Flat timing has not run, and shift IR and the scan shift simulation have
   not run on a final top; R6, R9, R11 and R12 have no result yet.
-- The tile ECO (make tile-eco) was still in detailed routing at the end of
-  this pass, so its result has not been signed off.
+- The tile ECO (make tile-eco) was still in detailed routing (538 violations
+  after three passes) at the end of this pass, so it has no result.
 - The RTL is not frozen: the top's routing may still call for changes.
 - The shift-to-capture sequence ("Sculpin-HSR plan", Shift to capture) is not
   simulated.
