@@ -94,7 +94,7 @@ $(TILE_STAMPS)/6_cts: $(TILE_BUILD)/5_place.odb $(TILE_FLOW)/cts.tcl $(TILE_LATE
 $(TILE_BUILD)/6_cts.odb: $(TILE_STAMPS)/6_cts
 	$(TILE_LATE) LOG=6_cts SCRIPT=$(TILE_FLOW)/cts.tcl
 
-$(TILE_STAMPS)/7_grt: $(TILE_BUILD)/6_cts.odb flow/common/global_route.tcl $(TILE_LATE_INPUTS)
+$(TILE_STAMPS)/7_grt: $(TILE_BUILD)/6_cts.odb flow/common/global_route.tcl flow/common/port_buffers.tcl $(TILE_LATE_INPUTS)
 	$(call stamp)
 
 $(TILE_BUILD)/7_grt.odb: $(TILE_STAMPS)/7_grt
@@ -116,7 +116,7 @@ $(TILE_BUILD)/9_final.odb $(TILE_BUILD)/9_final.def $(TILE_BUILD)/9_final.v $(TI
 .PHONY: tile-eco
 tile-eco: $(TILE_BUILD)/10_eco.gds
 
-$(TILE_STAMPS)/10_eco: $(TILE_BUILD)/9_final.odb $(TILE_BUILD)/9_final.spef flow/common/eco.tcl $(TILE_LATE_INPUTS)
+$(TILE_STAMPS)/10_eco: $(TILE_BUILD)/9_final.odb $(TILE_BUILD)/9_final.spef flow/common/eco.tcl flow/common/port_buffers.tcl $(TILE_LATE_INPUTS)
 	$(call stamp)
 
 $(TILE_BUILD)/10_eco.odb $(TILE_BUILD)/10_eco.def $(TILE_BUILD)/10_eco.v $(TILE_BUILD)/10_eco.spef &: $(TILE_STAMPS)/10_eco
@@ -189,13 +189,15 @@ ci-early: $(TILE_BUILD)/5_place.odb
 # SLVT share, utilization, aspect, scan balance, skew and insertion delay of each level; flat
 # timing of both netlists with each copy's SPEF from the sign-off runs; IR in shift. The tile
 # runs ahead of the top in shift-ir, whose top reads each tile's power from the tile's run.
-REPORT_LEVELS := hsr_tile hsr_top
+# Each level's final database: the tile's after its ECO
+REPORT_LEVELS := hsr_tile:10_eco hsr_top:9_final
 .PHONY: physical-report flat-timing shift-ir
 
-physical-report: $(TILE_BUILD)/9_final.odb $(TOP_BUILD)/9_final.odb
+physical-report: $(TILE_BUILD)/10_eco.odb $(TOP_BUILD)/9_final.odb
 	mkdir -p build/physical_report
-	status=0; for level in $(REPORT_LEVELS); do for mode in func capture; do for corner in ss ff; do \
-	  REPORT_DB=$(abspath build/$$level/9_final.odb) REPORT_SPEF=$(abspath build/$$level/9_final.spef) \
+	status=0; for final in $(REPORT_LEVELS); do level=$${final%%:*}; stage=$${final##*:}; \
+	  for mode in func capture; do for corner in ss ff; do \
+	  REPORT_DB=$(abspath build)/$$level/$$stage.odb REPORT_SPEF=$(abspath build)/$$level/$$stage.spef \
 	  REPORT_SDC=$(abspath constraints/$${level}_$$mode.sdc) REPORT_CORNER=$$corner \
 	  openroad -no_splash -exit -threads 2 -log build/physical_report/$${level}_$${mode}_$$corner.log \
 	    scripts/physical_report.tcl > /dev/null || status=1; \
@@ -210,10 +212,10 @@ flat-timing:
 	  grep '^FLAT' build/flat_timing/$${mode}_$$corner.log; \
 	done; done; exit $$status
 
-shift-ir: $(TILE_BUILD)/9_final.odb $(TOP_BUILD)/9_final.odb
+shift-ir: $(TILE_BUILD)/10_eco.odb $(TOP_BUILD)/9_final.odb
 	mkdir -p build/shift_ir
-	status=0; for level in $(REPORT_LEVELS); do \
-	  IR_DB=$(abspath build/$$level/9_final.odb) IR_SPEF=$(abspath build/$$level/9_final.spef) \
+	status=0; for final in $(REPORT_LEVELS); do level=$${final%%:*}; stage=$${final##*:}; \
+	  IR_DB=$(abspath build)/$$level/$$stage.odb IR_SPEF=$(abspath build)/$$level/$$stage.spef \
 	  openroad -no_splash -exit -threads 2 -log build/shift_ir/$$level.log scripts/shift_ir.tcl > /dev/null || status=1; \
 	  grep '^SHIFT_IR' build/shift_ir/$$level.log; \
 	done; exit $$status
@@ -238,12 +240,13 @@ own-checks: signoff-top
 # SCAN CHAINS
 # The description of each level's chains is written from its final database, with the netlist
 # that the shift simulation then flushes. The top's simulation reads the tile's description.
-SCAN_STAGE ?= 9_final
+TILE_SCAN_STAGE ?= 10_eco
+TOP_SCAN_STAGE ?= 9_final
 .PHONY: scan-chains scan-sim
-scan-chains: $(TILE_BUILD)/$(SCAN_STAGE).odb $(TOP_BUILD)/$(SCAN_STAGE).odb
-	SCAN_DB=$(TILE_BUILD)/$(SCAN_STAGE).odb SCAN_NETLIST=build/scan_sim/hsr_tile.v \
+scan-chains: $(TILE_BUILD)/$(TILE_SCAN_STAGE).odb $(TOP_BUILD)/$(TOP_SCAN_STAGE).odb
+	SCAN_DB=$(TILE_BUILD)/$(TILE_SCAN_STAGE).odb SCAN_NETLIST=build/scan_sim/hsr_tile.v \
 	  openroad -no_splash -exit -threads 2 scripts/scan_chains.tcl
-	SCAN_DB=$(TOP_BUILD)/$(SCAN_STAGE).odb SCAN_NETLIST=build/scan_sim/hsr_top.v \
+	SCAN_DB=$(TOP_BUILD)/$(TOP_SCAN_STAGE).odb SCAN_NETLIST=build/scan_sim/hsr_top.v \
 	  openroad -no_splash -exit -threads 2 scripts/scan_chains.tcl
 
 scan-sim: scan-chains

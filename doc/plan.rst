@@ -690,3 +690,17 @@ decks. The project's own scripts cover what it does not measure:
 
 The shift-to-capture sequence is to be simulated on the scan-inserted netlist
 once it exists. That run is planned and has not been made.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``3a5c1c7``. Its rtl/ folder and the file lists in
+designs/ are what both levels are built from, and nothing in them has changed
+since. The last changes before the freeze came from layout: the drain OR was
+split into one ``hsr_drain_column`` a tile column (design review, L1), and
+the edge fields of ``hsr_tile_in`` were rewritten for the four-state reset
+simulation and proved equivalent to the previous form.
+
+A later RTL change needs a reason from a report, a review finding or a
+failing test. Its commit message names that reason, and the design review
+gets a row for it.

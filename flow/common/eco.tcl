@@ -1,5 +1,6 @@
 source $::env(LEVEL_OPEN)
 source $::env(FLOW_DIR)/../common/report.tcl
+source $::env(FLOW_DIR)/../common/port_buffers.tcl
 open_stage 9_final.odb
 set ::clock_tree_built 1
 load_timing $::env(SDC)
@@ -13,37 +14,13 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [$inst getLocation]
 }
 
-# PORT BUFFERS
-# Timing repair took the buffer off some input ports, and sign-off wants one at every port that
-# switches. A BUFx4 goes back at the pin of each input whose net reaches more than one buffer.
-set index 0
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
-  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  if {[llength $loads] == 0} continue
-  set first [[lindex $loads 0] getInst]
-  if {[llength $loads] == 1 && [string match BUF* [[$first getMaster] getName]]} continue
-  set name port_buffer_$index
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
-  set buffered [odb::dbNet_create $block ${name}_out]
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $buffered
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $buffered
-  set box [[lindex [$bterm getBPins] 0] getBBox]
-  $buffer setLocation [$box xMin] [$box yMin]
-  $buffer setPlacementStatus PLACED
-  puts "ECO buffer on [$bterm getName] for [llength $loads] loads"
-  incr index
-}
+buffer_input_ports
 
 # REPAIR
+# Only what the routed parasitics still show is repaired, with 3 ps to spare, so that few
+# cells move and few nets are routed again.
 global_route -start_incremental
-repair_timing -hold -hold_margin 5 -setup_margin 0
+repair_timing -hold -hold_margin 3 -setup_margin 0
 detailed_placement
 
 # Wires of every net whose pins moved or changed are routed again.
@@ -66,7 +43,9 @@ dict for {name net} $touched {
 puts "ECO [dict size $touched] nets to route again"
 global_route -end_incremental
 set reports $build/reports
-detailed_route -output_drc $reports/10_eco_drc.rpt -droute_end_iter 64 -verbose 1
+if {[dict size $touched]} {
+  detailed_route -output_drc $reports/10_eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
 if {![design_is_routed]} {
   error "unrouted nets remain"
 }

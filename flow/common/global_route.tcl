@@ -1,10 +1,21 @@
 source $::env(LEVEL_OPEN)
 source $::env(FLOW_DIR)/../common/report.tcl
+source $::env(FLOW_DIR)/../common/port_buffers.tcl
 open_stage $::env(STAGE_IN)
 set ::clock_tree_built 1
 load_timing $::env(SDC)
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
+
+# PORT BUFFERS
+# They go in before the first route, since the router has no record of nets made after it, and
+# are kept from the repairs below, whose unbuffering took four of them off in the last run.
+buffer_input_ports
+set port_buffers [get_cells -quiet port_buffer_*]
+if {[llength $port_buffers]} {
+  set_dont_touch $port_buffers
+}
+detailed_placement
 
 # GLOBAL ROUTE
 # Each level gives its own track reserve (config.mk for the tile, rules.mk for the top). The

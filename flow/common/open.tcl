@@ -33,6 +33,9 @@ proc load_timing {sdc} {
   read_sdc $sdc
   # Same bars as synthesis, so that repair never brings back the mapped-away flop.
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+  # The kit's hold cells give more delay than a BUFx2 in less area. With BUFx2 alone the
+  # tile's scan paths took 4,801 hold buffers and 5.4% of its area.
+  unset_dont_use [get_lib_cells HB*]
   source $::platform/setRC.tcl
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 }

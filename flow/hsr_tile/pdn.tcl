@@ -1,9 +1,24 @@
 source $::env(FLOW_DIR)/../common/open.tcl
 open_stage 2_floorplan.odb
 
+# SUPPLY NETS
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
 # POWER GRID
-# The kit's stock tile grid: M1 and M2 rails, M5 and M6 straps, and the M6 straps as supply pins.
-source $platform/openRoad/pdn/grid_strategy-M1-M2-M5-M6.tcl
+# The kit's tile grid with its M5 straps at half the pitch. At 5.4 um the cell rails between
+# straps took most of the drop, and the tile missed its IR share in both workloads. The M6
+# straps stay the supply pins at the kit's pitch, where the top's M7 meets them.
+define_pdn_grid -name top -voltage_domains CORE -pins M6
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
 pdngen
 
 write_db $build/3_pdn.odb

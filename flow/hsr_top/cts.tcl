@@ -127,6 +127,7 @@ write_db $build/6_cts_tree.odb
 # REPAIR
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap
 repair_timing -hold -hold_margin 5 -setup_margin 0
+source $::env(PROJECT_ROOT)/flow/hsr_top/scan_in_delay.tcl
 detailed_placement
 optimize_mirroring
 check_placement -verbose
