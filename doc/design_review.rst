@@ -250,8 +250,8 @@ were settled there and in the testbench.
 Found in layout
 ---------------
 
-The first pass through clock tree and routing found three faults in the
-plan.
+The passes through clock tree and routing found these faults in the plan
+and in the flow.
 
 .. list-table::
    :header-rows: 1
@@ -268,9 +268,7 @@ plan.
        overflowed global route over tile 1.
      - One ``hsr_drain_column`` a column, kept as its own module, so that
        the two chains meet only at the drain register in the south strip.
-     - Top global route after the tree. Still open: the top's global route
-       after the tree overflows over tile 1 with buffers that repair puts
-       between the west strip and the channel.
+     - Top global route after the tree, with L4.
    * - L2
      - The tree builder's delay buffers sit ahead of the core clock mux, on
        ``clk`` only. In shift and capture the top's flops ran about 300 ps
@@ -289,36 +287,37 @@ plan.
        The tree's latency itself is not reduced yet.
      - Top clock tree stage: 2,591 hold buffers on ``prim_data`` before, 49
        resized cells after.
-
-Results of the first pass
--------------------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 6 44 50
-
-   * - finding
-     - run
-     - result
-   * - R6
-     - Top sign-off, hold at FF in shift and capture
-     - Not run: the top was not routed in this pass.
-   * - R9
-     - Top sign-off, shift setup at SS
-     - Not run, as R6.
-   * - R10
-     - Global route of the placed top (make top-channel)
-     - No overflow, M3 at 36%. After the clock tree the top's global route
-       overflows over tile 1 (L1), so this stays open.
-   * - R11
-     - Top clock tree balance; flat timing
-     - Tile flops land at 669.5 ps at SS and the top's core flops at
-       676.5 ps. Flat timing on the final netlists was not run.
-   * - R12
-     - Top sign-off IR at the plane pins
-     - Not run, as R6.
-   * - R13
-     - Routed tile, sign-off placement figures
-     - 87.9 x 123.1 um (aspect 1.40); 59.0% placed, 65.7% after 4,801 hold
-       buffers.
-
+   * - L4
+     - With the columns apart, the merge of the two column buses was still
+       placed in the east strip at tile 1's height, and repair put the west
+       bus's buffers on the straight line across tile 1. Packing each
+       column's ORs at its strip's foot instead brought all 280 tile bits
+       down the strip and overflowed the foot (175 overflow).
+     - flow/hsr_top/place.tcl puts one repeater a bus bit at the foot of
+       each side strip before global placement, so the bus runs down its
+       strip and the merge falls in the south strip.
+     - Top global route after the tree: no overflow.
+   * - L5
+     - Timing repair removed the input buffer of four tile ports
+       (``beat_data[0]``, ``beat_data[1]``, ``beat_valid``, ``rst``), which
+       sign-off's electrical check wants at every port that switches.
+     - Port buffers go in before global route and are kept from repair
+       (flow/common/port_buffers.tcl).
+     - Tile sign-off, electrical.
+   * - L6
+     - Tile chains on scan clock copies that clock no top flop take their
+       input delay from the ideal edge. The tile asks about 100 ps of hold
+       behind its clock pin, so the scan inputs of tile 4 missed hold by up
+       to 100 ps at FF, and repair stopped with RSZ-0064.
+     - flow/hsr_top/scan_in_delay.tcl puts hold cells in series before each
+       such pin until it clears the 5 ps margin.
+     - Top clock tree stage (SCAN IN DELAY lines), top sign-off hold.
+   * - L7
+     - The kit's grid (M5 and M6 straps at 5.4 um) left the tile at 0.312%
+       VSS drop against 0.3%, and at 0.636% in shift against 0.375%. The
+       cell rails between straps took most of it, worst beside the drain
+       buffer's clock gates.
+     - M5 straps at 1.8 um and M6 straps at 2.7 um. On the tile's placed
+       cells with a stand-in activity, the shift drop fell from 3.51 mV
+       (M5 at 2.7 um) to 1.57 mV, against 2.36 mV.
+     - Tile sign-off IR and make shift-ir.

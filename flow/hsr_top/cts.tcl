@@ -1,5 +1,6 @@
 source $::env(LEVEL_OPEN)
 source $::env(PROJECT_ROOT)/flow/common/report.tcl
+source $::env(PROJECT_ROOT)/flow/common/port_buffers.tcl
 open_stage 5_place.odb
 load_timing $::env(SDC)
 set block [ord::get_db_block]
@@ -42,6 +43,11 @@ foreach inst [$block getInsts] {
   if {![string match *_clock_mux/* [$inst getName]] || ![dict exists $mux_outputs $mux]} continue
   $inst setLocation {*}[[dict get $mux_outputs $mux] getLocation]
 }
+
+# PORT BUFFERS
+# The scan clock copies and reg_clk reach a clock mux gate first, so their port buffers go in
+# ahead of the tree, which then counts them in its balance.
+buffer_input_ports
 detailed_placement
 
 # CLOCK TREE

@@ -125,7 +125,7 @@ top-route: $(TOP_BUILD)/8_route.odb
 top-final: $(TOP_BUILD)/9_final.odb
 top-gds: $(TOP_BUILD)/9_final.gds
 
-$(TOP_STAMPS)/6_cts: $(TOP_BUILD)/5_place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/balance_clocks.tcl $(TOP_FLOW)/scan_in_delay.tcl $(TOP_LATE_INPUTS)
+$(TOP_STAMPS)/6_cts: $(TOP_BUILD)/5_place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/balance_clocks.tcl $(TOP_FLOW)/scan_in_delay.tcl flow/common/port_buffers.tcl $(TOP_LATE_INPUTS)
 	$(call stamp)
 
 $(TOP_BUILD)/6_cts.odb: $(TOP_STAMPS)/6_cts
