@@ -189,11 +189,12 @@ ci-early: $(TILE_BUILD)/5_place.odb
 # SLVT share, utilization, aspect, scan balance, skew and insertion delay of each level; flat
 # timing of both netlists with each copy's SPEF from the sign-off runs; IR in shift. The tile
 # runs ahead of the top in shift-ir, whose top reads each tile's power from the tile's run.
-# Each level's final database: the tile's after its ECO
-REPORT_LEVELS := hsr_tile:10_eco hsr_top:9_final
+# Each level's final database. The tile's ECO stage does not route yet, so the tile's is the
+# routed one.
+REPORT_LEVELS := hsr_tile:9_final hsr_top:9_final
 .PHONY: physical-report flat-timing shift-ir
 
-physical-report: $(TILE_BUILD)/10_eco.odb $(TOP_BUILD)/9_final.odb
+physical-report: $(TILE_BUILD)/9_final.odb $(TOP_BUILD)/9_final.odb
 	mkdir -p build/physical_report
 	status=0; for final in $(REPORT_LEVELS); do level=$${final%%:*}; stage=$${final##*:}; \
 	  for mode in func capture; do for corner in ss ff; do \
@@ -212,7 +213,7 @@ flat-timing:
 	  grep '^FLAT' build/flat_timing/$${mode}_$$corner.log; \
 	done; done; exit $$status
 
-shift-ir: $(TILE_BUILD)/10_eco.odb $(TOP_BUILD)/9_final.odb
+shift-ir: $(TILE_BUILD)/9_final.odb $(TOP_BUILD)/9_final.odb
 	mkdir -p build/shift_ir
 	status=0; for final in $(REPORT_LEVELS); do level=$${final%%:*}; stage=$${final##*:}; \
 	  IR_DB=$(abspath build)/$$level/$$stage.odb IR_SPEF=$(abspath build)/$$level/$$stage.spef \
@@ -227,7 +228,7 @@ shift-ir: $(TILE_BUILD)/10_eco.odb $(TOP_BUILD)/9_final.odb
 signoff:
 	$(MAKE) -k signoff-tile signoff-top own-checks
 
-signoff-tile: $(TILE_BUILD)/10_eco.gds
+signoff-tile: $(TILE_BUILD)/9_final.gds
 	signoff run signoff/hsr_tile.toml -j 4
 
 signoff-top: signoff-tile $(TOP_BUILD)/9_final.gds
@@ -240,7 +241,7 @@ own-checks: signoff-top
 # SCAN CHAINS
 # The description of each level's chains is written from its final database, with the netlist
 # that the shift simulation then flushes. The top's simulation reads the tile's description.
-TILE_SCAN_STAGE ?= 10_eco
+TILE_SCAN_STAGE ?= 9_final
 TOP_SCAN_STAGE ?= 9_final
 .PHONY: scan-chains scan-sim
 scan-chains: $(TILE_BUILD)/$(TILE_SCAN_STAGE).odb $(TOP_BUILD)/$(TOP_SCAN_STAGE).odb

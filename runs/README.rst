@@ -147,3 +147,66 @@ fakeram7_256x34 model, so they are estimates.
      - not run
      - not kept
      - Top clock tree and global route
+   * - top, column ORs packed at the strip feet
+     - global route
+     - +3.3 (tree)
+     - 0
+     - -100.5 (tree)
+     - 175 after 50 passes
+     - not run
+     - not kept
+     - Top routing and sign-off
+   * - top, drain feet, views of the tile of commit 3a5c1c7
+     - global route
+     - +5.7
+     - 0
+     - +5.0
+     - 0
+     - stopped in detailed route
+     - not kept
+     - Top routing and sign-off
+   * - tile, M5 at 1.8 um, M6 at 2.7 um, hold cells
+     - clock tree
+     - +9.7
+     - 0
+     - +2.7, 2,888 hold cells
+     - not run
+     - not run
+     - 6,730
+     - Tile grid and second sign-off
+   * - tile, M5 at 1.8 um, M6 at 2.7 um, hold cells
+     - global route
+     - +5.0
+     - 0
+     - +3.9, 240 more hold cells
+     - 0
+     - not run
+     - 6,757
+     - Tile grid and second sign-off
+   * - top, drain feet, views of the tile's global route stage
+     - global route
+     - +1.2
+     - 0
+     - +4.8
+     - 0
+     - not run
+     - not kept
+     - Top routing and sign-off
+   * - tile, commit 5ba3168, sign-off
+     - GDS, full sign-off
+     - +9.9
+     - 0
+     - +0.85
+     - 0
+     - 0
+     - 6,711
+     - Tile grid and second sign-off
+   * - top, commit 5ba3168, views of the tile's global route stage
+     - detailed route
+     - +51.2 (flow)
+     - 0
+     - -102.5 (flow)
+     - 0
+     - 0 router violations
+     - not kept
+     - Top routing and sign-off

@@ -16,7 +16,7 @@ name = "fakeram7_256x34"
 [[macro]]
 name = "hsr_tile"
 lef = "build/hsr_top/views/hsr_tile.lef"
-gds = "build/hsr_tile/10_eco.gds"
+gds = "build/hsr_tile/9_final.gds"
 lib = { slow = "build/hsr_top/views/hsr_tile_ss.lib", typical = "build/hsr_top/views/hsr_tile_tt.lib", fast = "build/hsr_top/views/hsr_tile_ff.lib" }
 
 [[inserted]]

@@ -5,7 +5,7 @@ TOP_STAMPS    := $(TOP_BUILD)/stamps
 TOP_CORES     := 6
 ORFS_HOME     ?= /opt/orfs/flow
 TILE_VIEWS    ?= $(TOP_BUILD)/views
-TILE_VIEW_DB  ?= build/hsr_tile/10_eco.odb
+TILE_VIEW_DB  ?= build/hsr_tile/9_final.odb
 TILE_VIEW_SDC ?= constraints/hsr_tile_func.sdc
 
 TOP_ENV       = PROJECT_ROOT=$(CURDIR) TOP_BUILD=$(abspath $(TOP_BUILD)) TILE_VIEWS=$(abspath $(TILE_VIEWS))
@@ -19,7 +19,7 @@ TILE_VIEW_FILES = $(TILE_VIEWS)/hsr_tile.lef $(foreach corner,ss tt ff,$(TILE_VI
 
 # TILE VIEWS
 # The abstract and one Liberty view a corner come from the tile's final database and its SPEF
-# after its ECO (CI takes them from the placed one). Its own rule may rebuild it, so while another run owns
+# (CI takes them from the placed one). Its own rule may rebuild it, so while another run owns
 # the tile, give make -o $(TILE_VIEW_DB).
 top-views: $(TILE_VIEW_FILES)
 
@@ -150,5 +150,5 @@ $(TOP_BUILD)/9_final.odb $(TOP_BUILD)/9_final.def $(TOP_BUILD)/9_final.v &: $(TO
 	$(TOP_LATE_RUN) -log $(TOP_BUILD)/logs/9_final.log flow/common/final.tcl
 
 # The planes have no layout of their own in the kit, so their cells stay empty in the stream.
-$(TOP_BUILD)/9_final.gds: $(TOP_BUILD)/9_final.def $(TILE_BUILD)/10_eco.gds
-	GDS_ALLOW_EMPTY=fakeram7_256x34 $(call stream,hsr_top,$(KIT)/lef/fakeram7_256x34.lef $(abspath $(TILE_VIEWS))/hsr_tile.lef,$(abspath $(TILE_BUILD))/10_eco.gds)
+$(TOP_BUILD)/9_final.gds: $(TOP_BUILD)/9_final.def $(TILE_BUILD)/9_final.gds
+	GDS_ALLOW_EMPTY=fakeram7_256x34 $(call stream,hsr_top,$(KIT)/lef/fakeram7_256x34.lef $(abspath $(TILE_VIEWS))/hsr_tile.lef,$(abspath $(TILE_BUILD))/9_final.gds)
