@@ -321,3 +321,38 @@ and in the flow.
        cells with a stand-in activity, the shift drop fell from 3.51 mV
        (M5 at 2.7 um) to 1.57 mV, against 2.36 mV.
      - Tile sign-off IR and make shift-ir.
+
+Results so far
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - finding
+     - run
+     - result
+   * - R6
+     - Top sign-off, hold at FF in shift and capture
+     - Not run: the top is routed but has no sign-off run yet.
+   * - R9
+     - Top sign-off, shift setup at SS
+     - Not run, as R6.
+   * - R10
+     - Global route of the placed top (make top-channel), and the top's
+       global and detailed route after the tree
+     - No overflow placed (M3 at 36%) or after the tree (M3 at 39%, L4), and
+       no detailed route violation.
+   * - R11
+     - Top clock tree balance; flat timing
+     - Tile flops land at 682.9 ps at SS and the top's core flops at
+       688.0 ps (routed top's tree stage). Flat timing on the final
+       netlists was not run.
+   * - R12
+     - Top sign-off IR at the plane pins
+     - Not run, as R6.
+   * - R13
+     - Routed tile, sign-off placement figures
+     - 87.9 x 123.1 um (aspect 1.40); 60% placed, 65% after the clock tree
+       with 2,888 hold cells (flow report, second tile run).
+
