@@ -20,6 +20,8 @@ TILE_FLOW    := flow/hsr_tile
 TILE_BUILD   := build/hsr_tile
 TILE_SCRATCH := build/flow_tile
 TILE_CONFIG  := $(TILE_FLOW)/config.mk
+# The tile's last stage, which sign-off, the top's views and GDS and the own checks read
+TILE_FINAL   := 10_eco
 TILE_RTL     := $(addprefix rtl/,hsr_pkg.sv hsr_clock_gate.sv hsr_evaluator.sv hsr_tile_in.sv hsr_tile_drain.sv hsr_tile.sv)
 TILE_CONSTRAINTS := constraints/hsr_tile_func.sdc constraints/hsr_tile_flow.sdc
 TILE_STAMPS  := $(TILE_BUILD)/stamps
@@ -86,7 +88,7 @@ tile-cts: $(TILE_BUILD)/6_cts.odb
 tile-grt: $(TILE_BUILD)/7_grt.odb
 tile-route: $(TILE_BUILD)/8_route.odb
 tile-final: $(TILE_BUILD)/9_final.odb
-tile-gds: $(TILE_BUILD)/9_final.gds
+tile-gds: $(TILE_BUILD)/$(TILE_FINAL).gds
 
 $(TILE_STAMPS)/6_cts: $(TILE_BUILD)/5_place.odb $(TILE_FLOW)/cts.tcl $(TILE_LATE_INPUTS)
 	$(call stamp)
@@ -116,11 +118,15 @@ $(TILE_BUILD)/9_final.odb $(TILE_BUILD)/9_final.def $(TILE_BUILD)/9_final.v $(TI
 .PHONY: tile-eco
 tile-eco: $(TILE_BUILD)/10_eco.gds
 
-$(TILE_STAMPS)/10_eco: $(TILE_BUILD)/9_final.odb $(TILE_BUILD)/9_final.spef flow/common/eco.tcl flow/common/port_buffers.tcl $(TILE_LATE_INPUTS)
-	$(call stamp)
+$(TILE_STAMPS)/10_eco: $(TILE_BUILD)/9_final.odb $(TILE_BUILD)/9_final.spef flow/common/eco.tcl flow/common/port_buffers.tcl \
+                       $(TILE_FLOW)/eco_reroute.txt $(TILE_LATE_INPUTS)
+	$(call stamp,ECO_REPAIR=$(ECO_REPAIR))
 
+# ECO_REPAIR = 1 adds the routed slew and hold repair, whose detailed route did not finish in
+# two hours (runs/hsr_tile_eco.rst); the default only ties supply pins.
+ECO_REPAIR ?= 0
 $(TILE_BUILD)/10_eco.odb $(TILE_BUILD)/10_eco.def $(TILE_BUILD)/10_eco.v $(TILE_BUILD)/10_eco.spef &: $(TILE_STAMPS)/10_eco
-	$(TILE_LATE) LOG=10_eco SCRIPT=flow/common/eco.tcl
+	$(TILE_LATE) LOG=10_eco SCRIPT=flow/common/eco.tcl ECO_REPAIR=$(ECO_REPAIR)
 
 $(TILE_BUILD)/10_eco.gds: $(TILE_BUILD)/10_eco.def
 	$(call stream,hsr_tile,,)
@@ -189,12 +195,11 @@ ci-early: $(TILE_BUILD)/5_place.odb
 # SLVT share, utilization, aspect, scan balance, skew and insertion delay of each level; flat
 # timing of both netlists with each copy's SPEF from the sign-off runs; IR in shift. The tile
 # runs ahead of the top in shift-ir, whose top reads each tile's power from the tile's run.
-# Each level's final database. The tile's ECO stage does not route yet, so the tile's is the
-# routed one.
-REPORT_LEVELS := hsr_tile:9_final hsr_top:9_final
+# Each level's final database: the tile's after its ECO stage.
+REPORT_LEVELS := hsr_tile:$(TILE_FINAL) hsr_top:9_final
 .PHONY: physical-report flat-timing shift-ir
 
-physical-report: $(TILE_BUILD)/9_final.odb $(TOP_BUILD)/9_final.odb
+physical-report: $(TILE_BUILD)/$(TILE_FINAL).odb $(TOP_BUILD)/9_final.odb
 	mkdir -p build/physical_report
 	status=0; for final in $(REPORT_LEVELS); do level=$${final%%:*}; stage=$${final##*:}; \
 	  for mode in func capture; do for corner in ss ff; do \
@@ -213,7 +218,7 @@ flat-timing:
 	  grep '^FLAT' build/flat_timing/$${mode}_$$corner.log; \
 	done; done; exit $$status
 
-shift-ir: $(TILE_BUILD)/9_final.odb $(TOP_BUILD)/9_final.odb
+shift-ir: $(TILE_BUILD)/$(TILE_FINAL).odb $(TOP_BUILD)/9_final.odb
 	mkdir -p build/shift_ir
 	status=0; for final in $(REPORT_LEVELS); do level=$${final%%:*}; stage=$${final##*:}; \
 	  IR_DB=$(abspath build)/$$level/$$stage.odb IR_SPEF=$(abspath build)/$$level/$$stage.spef \
@@ -228,7 +233,7 @@ shift-ir: $(TILE_BUILD)/9_final.odb $(TOP_BUILD)/9_final.odb
 signoff:
 	$(MAKE) -k signoff-tile signoff-top own-checks
 
-signoff-tile: $(TILE_BUILD)/9_final.gds
+signoff-tile: $(TILE_BUILD)/$(TILE_FINAL).gds
 	signoff run signoff/hsr_tile.toml -j 4
 
 signoff-top: signoff-tile $(TOP_BUILD)/9_final.gds
@@ -241,7 +246,7 @@ own-checks: signoff-top
 # SCAN CHAINS
 # The description of each level's chains is written from its final database, with the netlist
 # that the shift simulation then flushes. The top's simulation reads the tile's description.
-TILE_SCAN_STAGE ?= 9_final
+TILE_SCAN_STAGE ?= $(TILE_FINAL)
 TOP_SCAN_STAGE ?= 9_final
 .PHONY: scan-chains scan-sim
 scan-chains: $(TILE_BUILD)/$(TILE_SCAN_STAGE).odb $(TOP_BUILD)/$(TOP_SCAN_STAGE).odb

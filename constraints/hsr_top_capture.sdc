@@ -42,6 +42,15 @@ set_output_delay {*}$top -min 0 $outputs
 # scan flop and clock gate are checked.
 set_input_delay {*}$top -max 1000 [get_ports scan_en]
 set_input_delay {*}$top -min 0 [get_ports scan_en]
+# Its gate on each scan_out is not timed here. In capture, scan_en is low, every scan_out is held
+# at 0, and the tester strobes no scan output. The rise of scan_en that opens the gates ends the
+# capture cycle, and the first strobe after it is a shift-mode strobe, a whole shift cycle later;
+# the shift constraints hold scan_en at 1 and time each scan_out from its chain's last register.
+# Without this exception the port-to-port path was timed from scan_clk0's mean register arrival
+# (0.67 ns at SS) to scan_out ports of copies 1 to 3, whose budgets count from their clock
+# with no latency, since no top register is on those copies: 24 ports missed by up to 0.42 ns
+# on a path of 0.17 ns (sign-off of the routed top).
+set_false_path -from [get_ports scan_en] -to [get_ports scan_out*]
 
 # SCAN CHAINS
 # Chains 0 to 31 belong to the tiles, four a tile, and 32 to 35 to the top.

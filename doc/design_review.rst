@@ -325,6 +325,10 @@ and in the flow.
 Results so far
 --------------
 
+Figures from the routed databases of the latest pass (runs/hsr_top_signoff.rst,
+runs/hsr_tile_eco.rst). Top figures rest on the tile's views and the
+typical-only SRAM model, so they are estimates.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 44 50
@@ -334,25 +338,30 @@ Results so far
      - result
    * - R6
      - Top sign-off, hold at FF in shift and capture
-     - Not run: the top is routed but has no sign-off run yet.
+     - Fails by 4.9 ps on 7 endpoints, all ``reg_wdata`` inputs to
+       ``u_regs/hold_data`` (port to register domain); no register-to-core
+       path misses. Flat timing gives -11.6 ps on the same path in shift.
    * - R9
      - Top sign-off, shift setup at SS
-     - Not run, as R6.
+     - Passes in shift at SS and FF, with the four copies 625 ps apart.
    * - R10
      - Global route of the placed top (make top-channel), and the top's
        global and detailed route after the tree
-     - No overflow placed (M3 at 36%) or after the tree (M3 at 39%, L4), and
-       no detailed route violation.
+     - No overflow placed (M3 at 36%) or after the tree, and no detailed
+       route violation.
    * - R11
-     - Top clock tree balance; flat timing
-     - Tile flops land at 682.9 ps at SS and the top's core flops at
-       688.0 ps (routed top's tree stage). Flat timing on the final
-       netlists was not run.
+     - Flat timing at FF (make flat-timing); physical report
+     - Flat hold at FF in func -0.7 ps (the top's own -0.7 ps, a resolver
+       to drain scan path), in shift -11.6 ps on ``reg_wdata``; no spine or
+       drain path misses hold. Tiles 0 and 1 are clocked about 100 ps ahead
+       of the other six (their flops 122.7 ps before the top's clk mean at
+       SS), and flat setup at SS is -111.3 ps from the spine's ``tile_rst``
+       into tile 3.
    * - R12
-     - Top sign-off IR at the plane pins
-     - Not run, as R6.
+     - Top sign-off IR
+     - VDD 3.25% and VSS 2.69% against the top's 2.1% share; the worst VSS
+       point is at the plane ``u_plane_bank1_view0``. Fails.
    * - R13
-     - Routed tile, sign-off placement figures
-     - 87.9 x 123.1 um (aspect 1.40); 60% placed, 65% after the clock tree
-       with 2,888 hold cells (flow report, second tile run).
-
+     - Final tile, make physical-report
+     - 87.9 x 123.1 um, aspect 1.400; 64.7% of the core in cells (65.1%
+       with taps) against 60% (-3/+5): fails by 1.7 points.

@@ -3,8 +3,8 @@ design = "designs/hsr_tile.json"
 
 [files]
 synth = "build/hsr_tile/1_synth.v"
-odb = "build/hsr_tile/9_final.odb"
-gds = "build/hsr_tile/9_final.gds"
+odb = "build/hsr_tile/10_eco.odb"
+gds = "build/hsr_tile/10_eco.gds"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -16,8 +16,61 @@ name = "fakeram7_256x34"
 [[macro]]
 name = "hsr_tile"
 lef = "build/hsr_top/views/hsr_tile.lef"
-gds = "build/hsr_tile/9_final.gds"
+gds = "build/hsr_tile/10_eco.gds"
 lib = { slow = "build/hsr_top/views/hsr_tile_ss.lib", typical = "build/hsr_top/views/hsr_tile_tt.lib", fast = "build/hsr_top/views/hsr_tile_ff.lib" }
+
+# The register port is 32 bits wide and no register in the register table (Interface,
+# Registers) is wider than 24 bits, the depth width that hsr_regs carries: bits 31 to 24 read as
+# zero and are ignored on write.
+[[allow]]
+what = "constant_output"
+names = ["reg_rdata[24]", "reg_rdata[25]", "reg_rdata[26]", "reg_rdata[27]", "reg_rdata[28]", "reg_rdata[29]", "reg_rdata[30]", "reg_rdata[31]"]
+reason = "register bits 31 to 24 read as zero: no register is wider than 24 bits"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "register bits 31 to 24 are ignored on write: no register is wider than 24 bits"
+
+# CLOCK-DOMAIN CROSSINGS
+# clk and reg_clk are asynchronous in func (architecture, register port). The register handshake
+# is four-phase: request into the core and acknowledge back each pass a two-flop synchronizer,
+# and the held address, data and read data are stable while the synchronized handshake that
+# qualifies them is up (Interface, Registers).
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.acknowledge", "u_regs.request"]
+reason = "four-phase register handshake: request and acknowledge each enter a two-flop synchronizer in the other domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_register_reset_sync.u_sync.meta"]
+reason = "asynchronous register-port reset, synchronized in reg_clk and then used as a synchronous reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.u_sync.meta"]
+reason = "asynchronous core reset, synchronized in clk and then used as a synchronous reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_read_data"]
+to = ["u_regs.reg_rdata"]
+reason = "read data is held in the core until the port takes it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.hold_data", "u_regs.hold_write"]
+to = ["u_regs.clear_depth", "u_regs.depth_func", "u_regs.view_offset0", "u_regs.view_offset1"]
+reason = "write data and direction are held in the register domain while the request is up; the core loads them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.hold_address"]
+to = ["u_regs.clear_depth", "u_regs.core_read_data", "u_regs.depth_func", "u_regs.view_offset0", "u_regs.view_offset1"]
+reason = "the address is held in the register domain while the request is up; the core decodes it on the synchronized request"
 
 [[inserted]]
 hold = { test_mode = 0, scan_en = 0, scan_in = 0 }

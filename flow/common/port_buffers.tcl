@@ -1,7 +1,8 @@
 # PORT BUFFERS
 # Timing repair takes the buffer off some input ports, and sign-off wants one at every port that
 # switches. A BUFx4 goes back at the pin of each input whose net reaches more than one cell, or
-# a cell that is not a buffer (the kit's hold cells are buffers).
+# a cell that is not a buffer (the kit's hold cells are buffers). Its supply pins are tied to
+# VDD and VSS here, since the grid's connection rules ran before it existed.
 proc buffer_input_ports {} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
@@ -25,10 +26,44 @@ proc buffer_input_ports {} {
     }
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $buffered
+    # A cell made by odb gets no supply from the grid's rules: tie its pins here.
+    foreach {pin supply} {VDD VDD VSS VSS} {
+      set supply_net [$block findNet $supply]
+      if {$supply_net eq "NULL"} {
+        error "port buffer $name: no supply net $supply"
+      }
+      [$buffer findITerm $pin] connect $supply_net
+    }
     set box [[lindex [$bterm getBPins] 0] getBBox]
     $buffer setLocation [$box xMin] [$box yMin]
     $buffer setPlacementStatus PLACED
     puts "PORT BUFFER on [$bterm getName] for [llength $loads] loads"
     incr index
   }
+}
+
+# SUPPLY PINS
+# Cells made by odb after the grid (port buffers, and those of earlier runs) get no supply from
+# the grid's connection rules. Every instance's VDD and VSS pin left on no net is tied here.
+proc tie_supply_pins {} {
+  set block [ord::get_db_block]
+  set tied 0
+  foreach {pin supply} {VDD VDD VSS VSS} {
+    set supply_net [$block findNet $supply]
+    if {$supply_net eq "NULL"} {
+      error "no supply net $supply"
+    }
+    foreach inst [$block getInsts] {
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] ne "NULL"} continue
+      # odb refuses a connection on a dont-touch cell (the port buffers are kept from repair).
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $iterm connect $supply_net
+      $inst setDoNotTouch $kept
+      incr tied
+    }
+  }
+  puts "SUPPLY PINS tied: $tied"
+  return $tied
 }

@@ -5,7 +5,7 @@ TOP_STAMPS    := $(TOP_BUILD)/stamps
 TOP_CORES     := 6
 ORFS_HOME     ?= /opt/orfs/flow
 TILE_VIEWS    ?= $(TOP_BUILD)/views
-TILE_VIEW_DB  ?= build/hsr_tile/9_final.odb
+TILE_VIEW_DB  ?= build/hsr_tile/$(TILE_FINAL).odb
 TILE_VIEW_SDC ?= constraints/hsr_tile_func.sdc
 
 TOP_ENV       = PROJECT_ROOT=$(CURDIR) TOP_BUILD=$(abspath $(TOP_BUILD)) TILE_VIEWS=$(abspath $(TILE_VIEWS))
@@ -150,5 +150,7 @@ $(TOP_BUILD)/9_final.odb $(TOP_BUILD)/9_final.def $(TOP_BUILD)/9_final.v &: $(TO
 	$(TOP_LATE_RUN) -log $(TOP_BUILD)/logs/9_final.log flow/common/final.tcl
 
 # The planes have no layout of their own in the kit, so their cells stay empty in the stream.
-$(TOP_BUILD)/9_final.gds: $(TOP_BUILD)/9_final.def $(TILE_BUILD)/9_final.gds
-	GDS_ALLOW_EMPTY=fakeram7_256x34 $(call stream,hsr_top,$(KIT)/lef/fakeram7_256x34.lef $(abspath $(TILE_VIEWS))/hsr_tile.lef,$(abspath $(TILE_BUILD))/9_final.gds)
+# The stream is two commands, so the setting is exported to both.
+$(TOP_BUILD)/9_final.gds: export GDS_ALLOW_EMPTY = fakeram7_256x34
+$(TOP_BUILD)/9_final.gds: $(TOP_BUILD)/9_final.def $(TILE_BUILD)/$(TILE_FINAL).gds
+	$(call stream,hsr_top,$(KIT)/lef/fakeram7_256x34.lef $(abspath $(TILE_VIEWS))/hsr_tile.lef,$(abspath $(TILE_BUILD))/$(TILE_FINAL).gds)

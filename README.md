@@ -10,73 +10,86 @@ holds the primitive input, view-1 setup, the spine, control, registers, four
 256 x 34 SRAM planes (fakeram7_256x34) and the resolver. The target is ASAP7
 at 1.125 GHz.
 
-![Routed tile](runs/hsr_tile_route.png)
+![Routed tile](runs/hsr_tile_route.png) ![Routed top](runs/hsr_top_route.png)
 
-The design is **not signed off**. In this pass the tile was rebuilt on a
-denser power grid and run through the full sign-off again: every timing,
-routing, DRC, LVS, equivalence and simulation check passes, and it fails on
-three items (below). The top now routes: global route after the tree has
-no overflow and detailed route ends with no violation, but its GDS and its
-sign-off run are not done.
+The design is **not signed off**. Both levels are routed, filled and
+streamed to GDS, and `signoff run --record` has been run in full on each.
+The tile fails one check (electrical: `scan_en` slew); the top passes its
+function, equivalence, routing, LVS and crossing checks and fails on timing,
+electrical, clock slew and IR (below).
 
 ## Targets and results
 
-Tile figures come from `signoff run signoff/hsr_tile.toml --record` on the
-routed tile made by the scripts of commit `5ba3168` (runs/signoff.csv). Top
-figures are the flow's own after detailed route, on the scripts of commit
-`5ba3168` with Liberty views written from the tile's global-route stage, and
-rest on the typical-only fakeram7_256x34 model, so they are estimates.
+Tile figures come from `signoff run signoff/hsr_tile.toml --record` on
+build/hsr_tile/10_eco: the routed tile made by the scripts of commit
+`5ba3168`, with the supply pins of its four port buffers tied by the ECO
+stage of this commit (runs/hsr_tile_eco.rst). Top figures come from
+`signoff run signoff/hsr_top.toml` on the top routed by the scripts of this
+commit, with the tile's views written from that routed tile; they rest on
+Liberty views of the tile and on the typical-only fakeram7_256x34 model, so
+they are estimates. runs/hsr_top_signoff.rst has the top's run.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput | at least 1,931 pixel-views per 1,000 cycles | 1,976 (259 cycles a screen tile) | top bench, workload |
 | token latency | at most 12 cycles | 11 | tile sign-off, bench |
 | tile setup, routed | no violation, 27 ps uncertainty | +9.9 ps func SS; every mode and corner passes | tile sign-off |
-| tile hold, routed | 8 ps uncertainty, no violation | +0.85 ps at FF; every mode and corner passes | tile sign-off |
-| top setup and hold | as the tile | flow after route, estimated: setup +51.2 ps, hold -102.5 ps | "Top routing and sign-off" |
-| static IR, functional | 3% a rail at 1.25 x power, split top 2.1% and tile 0.3% at 1 x | tile: no figure, the analysis stops at four unconnected port buffers; top not run | tile sign-off |
-| static IR, shift | tile 0.375% and top 2.625% at 1.25 x shift power | not run on this pass's tile; grid comparison with a stand-in activity 1.57 mV against 2.36 mV | "Tile power grid" |
+| tile hold, routed | 8 ps uncertainty, no violation | +0.85 ps at FF capture; every mode and corner passes | tile sign-off |
+| top setup | as the tile | -88.4 ps func SS (47 endpoints, TNS -1.50 ns); shift and capture pass | top sign-off |
+| top hold | as the tile | -4.9 ps FF shift and capture (7 endpoints), -0.7 ps FF func (2) | top sign-off |
+| flat timing | | func SS setup -111.3 ps; FF hold -0.7 ps func, -11.6 ps shift | make flat-timing |
+| static IR, functional | 3% a rail at 1.25 x power, split top 2.1% and tile 0.3% at 1 x | tile: see runs/hsr_top_signoff.rst; top VDD 3.25%, VSS 2.69% (estimate) | sign-off ir |
+| static IR, shift | tile 0.375% and top 2.625% at 1.25 x shift power | tile VDD 0.161%, VSS 0.185%; top VDD 4.37%, VSS 3.08% | make shift-ir |
 | tile power | | 16.95 mW (workload, TT) | tile sign-off |
 | tile port skew | 5% of the period | 29.8 ps at SS | tile sign-off |
 | tile cells | 22,000 planned | 43,135 after synthesis, 41,132 logic cells signed off | tile sign-off |
-| tile outline | aspect 1.4 at 60% utilization | 87.9 x 123.1 um, 60% placed, 65% after the tree | flow reports |
-| die | 160 x 430 um planned | 204.1 x 567.0 um | "Top routing and sign-off" |
+| tile outline | aspect 1.4 at 60% utilization | 87.9 x 123.1 um, aspect 1.400, 64.7% (fails 60% -3/+5) | make physical-report |
+| die | 160 x 430 um planned | 204.1 x 567.0 um | make physical-report |
+| SLVT share | at most 25% | tile 22.4%, top 19.7% | make physical-report |
+| scan balance | within 5% | 1,682 flops on each tile chain (0%) | make physical-report |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage |
 
 ## Closed and open
 
 Closed:
 - Specification, review table and reference model; both testbenches pass on
-  the RTL and on the tile's synthesized and routed netlists; coverage is 100%
-  of lines and branches at both levels and runs in CI.
+  the RTL and on the synthesized and routed netlists of both levels;
+  coverage is 100% of lines and branches at both levels and runs in CI.
 - Four-state reset simulation in Icarus at both levels (make reset-sim).
+- Scan shift simulation through all 36 chains on the final netlists of both
+  levels (make scan-sim), which also writes the shift workload.
 - The RTL is frozen at commit `3a5c1c7` ("Sculpin-HSR plan", RTL freeze).
-- Tile: timing in every mode at SS, TT and FF, routing, DRC, LVS, antennas,
-  equivalence to the synthesized netlist and to the RTL, crossings, clocks,
-  power and the port buffers pass in sign-off.
-- Top: global route after the tree converges (design review L4) and
-  detailed route ends with no violation.
+- Tile: every sign-off check but electrical passes, among them timing in
+  every mode at SS, TT and FF, grid, IR, DRC, LVS, equivalence, crossings,
+  clocks, power, gatesim and mutants.
+- Top: routed with no detailed-route violation and streamed; equivalence,
+  bench, gatesim, mutants, coverage, crossings, structure, grid, routing,
+  LVS, constraints and power pass in sign-off.
 
-Open:
-- Tile sign-off fails on grid and IR, because the four port buffers put in
-  before global route have their supply pins on no net (the insertion does
-  not tie them), and on electrical, where ``scan_en`` reaches 52 drain-buffer
-  SE pins with 0.386 ns slew against 0.32 ns.
-- The tile's ECO stage (make tile-eco) failed in its incremental global
-  route (GRT-0116 after four hold cells, 199 nets), so the signed-off tile is
-  the routed one and the sign-off configuration points at it.
-- The top has no GDS or sign-off run. Its layout was built against views
-  from the tile's global-route stage; the views are now written from the
-  routed tile, so make rebuilds the top. Its flow reports hold -102.5 ps
-  after route, not yet read.
-- Flat timing, shift IR, the scan shift simulation, the physical report and
-  R6, R9, R11 and R12 have no result on this pass's databases.
+Open (every sign-off miss is listed in signoff/pending with its figure):
+- Tile electrical: `scan_en` reaches 53 SE pins through one BUFx10 at
+  0.386 ns against 0.32 ns. The routed repair in the ECO stage
+  (make tile-eco ECO_REPAIR=1) places the buffer, but its detailed route
+  did not finish in two hours (runs/hsr_tile_eco.rst).
+- Top setup at SS (-88.4 ps) on the drain column from tile 3. The flow's
+  repair loads the slow and fast corners in one session and reads this path
+  as met (+58.3 ps); with the slow corner alone it reads -88.4 ps, as
+  sign-off does. Repair needs a slow-only session.
+- Top hold at FF, -4.9 ps on `reg_wdata` inputs in shift and capture.
+- Top electrical: slew up to 0.458 ns at the west drain foot (27 pins at
+  SS), and the 36 `scan_out` ports have no output buffer after their
+  `scan_en` gate (the port buffer script handles inputs only).
+- Top clock slew at TT, 66.8 ps against 60 ps on two drain flops.
+- Top IR: the grid is the first pass's, and drops 3.25% (functional) and
+  4.37% (shift) against 2.1% and 2.625%.
+- Tile utilization 64.7% against 60% (-3/+5).
+- Flat setup -111.3 ps at SS from the spine's `tile_rst` into tile 3, and
+  flat hold -11.6 ps at FF in shift on `reg_wdata`.
 - The shift-to-capture sequence is not simulated.
 - One tile mutant survives: a pass clock gate's clock inverted. The held
   registers then load half a cycle early, and no register reads them at the
   edge in between, so no zero-delay bench can see it. It is listed, not
   removed.
-- Every open sign-off item is listed in signoff/pending.
 
 ## Tools and test
 
