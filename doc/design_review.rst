@@ -340,7 +340,8 @@ typical-only SRAM model, so they are estimates.
      - Top sign-off, hold at FF in shift and capture
      - Fails by 4.9 ps on 7 endpoints, all ``reg_wdata`` inputs to
        ``u_regs/hold_data`` (port to register domain); no register-to-core
-       path misses. Flat timing gives -11.6 ps on the same path in shift.
+       path misses. Flat timing gives -11.6 ps on the same path in shift and
+       -34.2 ps in capture (flat TNS -2.54 ns, other endpoints not read).
    * - R9
      - Top sign-off, shift setup at SS
      - Passes in shift at SS and FF, with the four copies 625 ps apart.

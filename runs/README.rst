@@ -210,3 +210,21 @@ fakeram7_256x34 model, so they are estimates.
      - 0 router violations
      - not kept
      - Top routing and sign-off
+   * - tile 10_eco (supply pins tied), sign-off
+     - GDS, full sign-off
+     - +9.9
+     - 0
+     - +0.85
+     - 0
+     - 0
+     - 6,711
+     - Tile ECO stage; runs/hsr_tile_signoff_summary.txt
+   * - top, commit 026489a, views of the routed tile
+     - GDS, full sign-off
+     - -88.4
+     - -1,499
+     - -4.9
+     - 0
+     - 0 router violations
+     - not kept
+     - Routed top: sign-off and own checks

@@ -68,6 +68,9 @@ Own checks
     FLAT func SS     setup flat -111.3  top -88.4  tile +9.9 ps; worst u_spine/tile_rst -> g_tile[3] drain
     FLAT func FF     hold  flat -0.7    top -0.7   tile +0.8 ps
     FLAT shift FF    hold  flat -11.6   top -4.2   tile +6.5 ps; reg_wdata[15] -> u_regs/hold_data[15]
+    FLAT capture FF  hold  flat -34.2   top -11.6  tile +0.8 ps; the same path; flat TNS -2.54 ns
+    FLAT shift SS    setup flat +210.6, hold +13.0 ps                         PASS
+    FLAT capture SS  not finished in this pass
     SHIFT_IR hsr_tile  VDD 1.017 mV 0.161%   VSS 1.166 mV 0.185%   limit 2.362 mV   PASS
     SHIFT_IR hsr_top   VDD 27.52 mV 4.368%   VSS 19.41 mV 3.082%   limit 16.54 mV   FAIL
     SCAN SIM  36 chains, 1,750 shift cycles on the final netlists   PASS

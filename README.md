@@ -37,7 +37,7 @@ they are estimates. runs/hsr_top_signoff.rst has the top's run.
 | tile hold, routed | 8 ps uncertainty, no violation | +0.85 ps at FF capture; every mode and corner passes | tile sign-off |
 | top setup | as the tile | -88.4 ps func SS (47 endpoints, TNS -1.50 ns); shift and capture pass | top sign-off |
 | top hold | as the tile | -4.9 ps FF shift and capture (7 endpoints), -0.7 ps FF func (2) | top sign-off |
-| flat timing | | func SS setup -111.3 ps; FF hold -0.7 ps func, -11.6 ps shift | make flat-timing |
+| flat timing | | func SS setup -111.3 ps; FF hold -0.7 ps func, -11.6 ps shift, -34.2 ps capture | make flat-timing |
 | static IR, functional | 3% a rail at 1.25 x power, split top 2.1% and tile 0.3% at 1 x | tile: see runs/hsr_top_signoff.rst; top VDD 3.25%, VSS 2.69% (estimate) | sign-off ir |
 | static IR, shift | tile 0.375% and top 2.625% at 1.25 x shift power | tile VDD 0.161%, VSS 0.185%; top VDD 4.37%, VSS 3.08% | make shift-ir |
 | tile power | | 16.95 mW (workload, TT) | tile sign-off |
@@ -84,7 +84,9 @@ Open (every sign-off miss is listed in signoff/pending with its figure):
   4.37% (shift) against 2.1% and 2.625%.
 - Tile utilization 64.7% against 60% (-3/+5).
 - Flat setup -111.3 ps at SS from the spine's `tile_rst` into tile 3, and
-  flat hold -11.6 ps at FF in shift on `reg_wdata`.
+  flat hold at FF of -11.6 ps in shift and -34.2 ps in capture on
+  `reg_wdata` (TNS -2.54 ns in capture; the other endpoints not read). Flat
+  timing of capture at SS did not finish in this pass.
 - The shift-to-capture sequence is not simulated.
 - One tile mutant survives: a pass clock gate's clock inverted. The held
   registers then load half a cycle early, and no register reads them at the
