@@ -13,10 +13,13 @@ the same databases made just before the recorded one; they differ from it
 only in the path of the tile's GDS, and the recorded run repeats their
 figures below.
 
-Sign-off (signoff run signoff/hsr_top.toml)
--------------------------------------------
+Sign-off (signoff run signoff/hsr_top.toml --record)
+----------------------------------------------------
 
 ::
+
+    SIGNOFF OPEN hsr_top (not signed off): 24 passed; open: ir, slack, clocks,
+    electrical, levels
 
     slack       setup/func/SS    -88.4 ps  g_tile[3].u_tile/drain_data[60] to u_drain/drain_word[60]; 47 endpoints, -1.499 ns
     slack       hold/func/FF      -0.7 ps  u_resolver/u_depth_fifo/... to u_drain/read_data[45] SI; 2 endpoints
@@ -29,8 +32,10 @@ Sign-off (signoff run signoff/hsr_top.toml)
     ir          drop/VSS          2.69% (at most 2.1), at u_drain/u_plane_bank1_view0/u_ram (165.5, 25.0)
 
 Passed: placement, size, design, structure, grid, equiv, crossings, bench,
-macros, coverage, power, parasitics, corners, routing, gatesim, LVS,
-exceptions, constrained, sdc, rtl and mutants.
+macros, coverage, power, parasitics, corners, routing, gatesim, LVS, DRC
+(4,359 s), exceptions, constrained, sdc, rtl, mutants and goals. Per mode
+and corner in runs/hsr_top_signoff_summary.txt: setup fails only in func at
+SS; capture setup at SS is +34.5 ps.
 
 What the misses come from
 -------------------------

@@ -15,8 +15,9 @@ at 1.125 GHz.
 The design is **not signed off**. Both levels are routed, filled and
 streamed to GDS, and `signoff run --record` has been run in full on each.
 The tile fails one check (electrical: `scan_en` slew); the top passes its
-function, equivalence, routing, LVS and crossing checks and fails on timing,
-electrical, clock slew and IR (below).
+function, equivalence, routing, DRC, LVS and crossing checks and is open on
+timing, electrical, clock slew and IR (below). Both verdicts are SIGNOFF
+OPEN: every miss is on the pending list.
 
 ## Targets and results
 
@@ -24,7 +25,7 @@ Tile figures come from `signoff run signoff/hsr_tile.toml --record` on
 build/hsr_tile/10_eco: the routed tile made by the scripts of commit
 `5ba3168`, with the supply pins of its four port buffers tied by the ECO
 stage of this commit (runs/hsr_tile_eco.rst). Top figures come from
-`signoff run signoff/hsr_top.toml` on the top routed by the scripts of this
+`signoff run signoff/hsr_top.toml --record` on the top routed by the scripts of this
 commit, with the tile's views written from that routed tile; they rest on
 Liberty views of the tile and on the typical-only fakeram7_256x34 model, so
 they are estimates. runs/hsr_top_signoff.rst has the top's run.
@@ -35,10 +36,10 @@ they are estimates. runs/hsr_top_signoff.rst has the top's run.
 | token latency | at most 12 cycles | 11 | tile sign-off, bench |
 | tile setup, routed | no violation, 27 ps uncertainty | +9.9 ps func SS; every mode and corner passes | tile sign-off |
 | tile hold, routed | 8 ps uncertainty, no violation | +0.85 ps at FF capture; every mode and corner passes | tile sign-off |
-| top setup | as the tile | -88.4 ps func SS (47 endpoints, TNS -1.50 ns); shift and capture pass | top sign-off |
+| top setup | as the tile | -88.4 ps func SS (47 endpoints, TNS -1.50 ns); shift and capture pass (capture SS +34.5 ps) | top sign-off |
 | top hold | as the tile | -4.9 ps FF shift and capture (7 endpoints), -0.7 ps FF func (2) | top sign-off |
 | flat timing | | func SS setup -111.3 ps; FF hold -0.7 ps func, -11.6 ps shift, -34.2 ps capture | make flat-timing |
-| static IR, functional | 3% a rail at 1.25 x power, split top 2.1% and tile 0.3% at 1 x | tile: see runs/hsr_top_signoff.rst; top VDD 3.25%, VSS 2.69% (estimate) | sign-off ir |
+| static IR, functional | 3% a rail at 1.25 x power, split top 2.1% and tile 0.3% at 1 x | tile VDD 0.12%, VSS 0.14%; top VDD 3.25%, VSS 2.69% (estimate) | sign-off ir |
 | static IR, shift | tile 0.375% and top 2.625% at 1.25 x shift power | tile VDD 0.161%, VSS 0.185%; top VDD 4.37%, VSS 3.08% | make shift-ir |
 | tile power | | 16.95 mW (workload, TT) | tile sign-off |
 | tile port skew | 5% of the period | 29.8 ps at SS | tile sign-off |
@@ -64,7 +65,7 @@ Closed:
   clocks, power, gatesim and mutants.
 - Top: routed with no detailed-route violation and streamed; equivalence,
   bench, gatesim, mutants, coverage, crossings, structure, grid, routing,
-  LVS, constraints and power pass in sign-off.
+  DRC, LVS, constraints and power pass in sign-off.
 
 Open (every sign-off miss is listed in signoff/pending with its figure):
 - Tile electrical: `scan_en` reaches 53 SE pins through one BUFx10 at
