@@ -1,7 +1,7 @@
 Routed top: sign-off and own checks
 ===================================
 
-The top was rebuilt from synthesis on the scripts of this commit, with the
+The top was rebuilt from synthesis on the flow scripts of commit 026489a, with the
 tile's views written one corner a session from the routed tile
 (build/hsr_tile/9_final, commit 5ba3168). Synthesis to detailed route took
 about 2.5 hours on 6 threads; detailed route ended with no violation. The

@@ -24,9 +24,9 @@ OPEN: every miss is on the pending list.
 Tile figures come from `signoff run signoff/hsr_tile.toml --record` on
 build/hsr_tile/10_eco: the routed tile made by the scripts of commit
 `5ba3168`, with the supply pins of its four port buffers tied by the ECO
-stage of this commit (runs/hsr_tile_eco.rst). Top figures come from
-`signoff run signoff/hsr_top.toml --record` on the top routed by the scripts of this
-commit, with the tile's views written from that routed tile; they rest on
+stage of commit `026489a` (runs/hsr_tile_eco.rst). Top figures come from
+`signoff run signoff/hsr_top.toml --record` on the top routed by the flow
+scripts of commit `026489a`, with the tile's views written from that routed tile; they rest on
 Liberty views of the tile and on the typical-only fakeram7_256x34 model, so
 they are estimates. runs/hsr_top_signoff.rst has the top's run.
 
