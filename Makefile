@@ -1,5 +1,5 @@
 ORFS_HOME    ?= /opt/orfs/flow
-NUM_CORES    := 8
+NUM_CORES    := 12
 BAR_CELLS    := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 .PHONY: all ci ci-function ci-early ci-tile reset-sim FORCE

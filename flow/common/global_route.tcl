@@ -11,6 +11,7 @@ set_wire_rc -clock -layer M5
 # They go in before the first route, since the router has no record of nets made after it, and
 # are kept from the repairs below, whose unbuffering took four of them off in the last run.
 buffer_input_ports
+buffer_output_ports
 set port_buffers [get_cells -quiet port_buffer_*]
 if {[llength $port_buffers]} {
   set_dont_touch $port_buffers
@@ -29,14 +30,20 @@ pin_access
 global_route -congestion_report_file $reports/7_grt_congestion.rpt -verbose
 
 # REPAIR ON ROUTED ESTIMATES
+# Sign-off reads slew on extracted wires, which came out above these estimates: the tile's
+# scan_en tree read 0.386 ns at SS against the 0.32 ns limit after a repair without margin
+# (runs/hsr_tile_eco.rst), and 27 of the top's pins were over it. The margin asks for 20% less.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/7_grt_congestion_design.rpt
+# Margins in ps: 5 unless the level sets its own (SETUP_MARGIN, HOLD_MARGIN).
+set setup_margin [expr {[info exists ::env(SETUP_MARGIN)] ? $::env(SETUP_MARGIN) : 5}]
+set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 5}]
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap
-repair_timing -hold -hold_margin 5 -setup_margin 0
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/7_grt_congestion_timing.rpt

@@ -67,3 +67,47 @@ proc tie_supply_pins {} {
   puts "SUPPLY PINS tied: $tied"
   return $tied
 }
+
+# OUTPUT PORT BUFFERS
+# Sign-off also wants a buffer between logic and each output port. A BUFx4 goes in at the pin of
+# each output whose driver is neither a buffer nor an inverter (the top's scan_out ports leave their scan_en gates
+# directly), and takes over the port; other loads of the old net stay on it.
+proc buffer_output_ports {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set index 0
+  while {[$block findInst port_buffer_$index] ne "NULL"} { incr index }
+  set added 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+    if {[llength $drivers] != 1} continue
+    set driver [[lindex $drivers 0] getInst]
+    set lib_cell [lindex [get_lib_cells -quiet */[[$driver getMaster] getName]] 0]
+    # An inverter serves as a port driver too (the tile's outputs passed sign-off on them).
+    if {$lib_cell ne "" && ([get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter])} continue
+    set name port_buffer_$index
+    set buffer [odb::dbInst_create $block $master $name]
+    set buffered [odb::dbNet_create $block ${name}_out]
+    $bterm disconnect
+    $bterm connect $buffered
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    foreach {pin supply} {VDD VDD VSS VSS} {
+      set supply_net [$block findNet $supply]
+      if {$supply_net eq "NULL"} {
+        error "port buffer $name: no supply net $supply"
+      }
+      [$buffer findITerm $pin] connect $supply_net
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    puts "PORT BUFFER on output [$bterm getName] after [[$driver getMaster] getName]"
+    incr index
+    incr added
+  }
+  return $added
+}

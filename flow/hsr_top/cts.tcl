@@ -46,8 +46,9 @@ foreach inst [$block getInsts] {
 
 # PORT BUFFERS
 # The scan clock copies and reg_clk reach a clock mux gate first, so their port buffers go in
-# ahead of the tree, which then counts them in its balance.
+# ahead of the tree, which then counts them in its balance. Outputs get theirs here too.
 buffer_input_ports
+buffer_output_ports
 detailed_placement
 
 # CLOCK TREE
@@ -98,6 +99,16 @@ dict for {plane net_name} $planes {
   $pin connect [$best getNet]
   puts [format "PLANE %s clock on %s, %.1f um from %s" [$plane getName] [[$best getNet] getName] \
     [expr {$best_distance / double($dbu)}] [[$best getInst] getName]]
+  # The plane's clock pin loads that leaf beyond what the tree sized it for: the last run's
+  # drain_word flops on it read 66.8 ps of clock slew at TT against 60. Its buffer is upsized.
+  foreach iterm [[$best getNet] getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set leaf_buffer [$iterm getInst]
+    if {[[$leaf_buffer getMaster] getName] eq "BUFx12_ASAP7_75t_L"} {
+      $leaf_buffer swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+      puts "PLANE leaf buffer [$leaf_buffer getName] upsized to BUFx16f"
+    }
+  }
 }
 estimate_parasitics -placement
 detailed_placement
@@ -131,8 +142,9 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -d
 write_db $build/6_cts_tree.odb
 
 # REPAIR
-repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap
-repair_timing -hold -hold_margin 5 -setup_margin 0
+# Margins in ps from rules.mk (SETUP_MARGIN, HOLD_MARGIN), as in global route.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_pin_swap
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0
 source $::env(PROJECT_ROOT)/flow/hsr_top/scan_in_delay.tcl
 detailed_placement
 optimize_mirroring

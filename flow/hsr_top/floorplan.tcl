@@ -143,9 +143,13 @@ foreach plane $planes {
 }
 
 # ROWS AND TAPS
+# The tiles sit 0.03 um above a row edge, and with no halo the row under each tile's south edge
+# was kept: its cells reached their supply only along the rails, and the last run's worst VDD
+# drop (clkbuf_4_15 at y 60.21 um) and the shift IR script's stood in that row. Two rows above
+# and below each macro are cut.
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
-  -halo_width_x 0 -halo_width_y 0
+  -halo_width_x 0 -halo_width_y 0.54
 
 # PINS
 # The primitive stream enters the west edge beside hsr_prim_in, dispatch and depth leave the east

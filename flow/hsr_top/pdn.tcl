@@ -24,9 +24,13 @@ set dense_pitch [expr {$bump_pitch / 3}]
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+# M5 and M6 reach only the strips and channels around the tiles, and most of the top's current
+# is drawn in the south strip. With the first pass's pitches (5.4 um on M5 and M6, 10.8 um on M7)
+# sign-off read 3.25% of VDD drop there. On the placed top with the shift IR script, halving
+# each pitch cut the strip's drop by 23% on VDD and 37% on VSS.
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0
 
 # M8 is three times denser over the south strip, whose planes draw about ten times the density
 # of the logic. Above it the straps follow the bump rows.

@@ -113,9 +113,17 @@ top-clean:
 # on M2), where its placed route had run clean at 0.25 on every layer.
 TOP_LATE_ENV = $(TOP_ENV) LEVEL_OPEN=$(abspath $(TOP_FLOW)/open.tcl) FLOW_DIR=$(abspath $(TOP_FLOW)) \
   SDC=$(abspath $(TOP_SDC)) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 BUILD_DIR=$(abspath $(TOP_BUILD)) \
-  ROUTE_ADJUSTMENT=0.25 ROUTE_ADJUSTMENT_M2=0.25
+  ROUTE_ADJUSTMENT=0.25 ROUTE_ADJUSTMENT_M2=0.25 SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN)
+# Repair margins in ps. The last run's sign-off read hold at FF 10 ps below what the flow's
+# estimates promised on the register port (-4.9 ps against a 5 ps margin), and setup on the
+# drain column 88 ps short where the repair had seen none: the long strip and channel wires
+# come out slower extracted than estimated. Timing the placed top with the slow corner alone
+# and with both corners gave no gain to the two-corner session (-7.4 and -37.6 ps on the
+# drain column), so the margin, not the corners, is what the repair lacked.
+TOP_SETUP_MARGIN ?= 60
+TOP_HOLD_MARGIN  ?= 15
 TOP_LATE_RUN = $(TOP_LATE_ENV) openroad -no_splash -exit -threads $(TOP_CORES)
-TOP_LATE_INPUTS = $(TOP_FLOW)/open.tcl $(TOP_FLOW)/libraries.tcl flow/common/report.tcl $(TOP_SDC) \
+TOP_LATE_INPUTS = $(TOP_FLOW)/rules.mk $(TOP_FLOW)/open.tcl $(TOP_FLOW)/libraries.tcl flow/common/report.tcl $(TOP_SDC) \
   $(TILE_VIEWS)/hsr_tile_ss.lib $(TILE_VIEWS)/hsr_tile_ff.lib FORCE
 
 .PHONY: top-cts top-grt top-route top-final top-gds

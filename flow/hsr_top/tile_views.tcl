@@ -44,6 +44,24 @@ source $platform/setRC.tcl
 set spef [file rootname $::env(TILE_DB)].spef
 if {[file exists $spef]} {
   read_spef $spef
+} elseif {$clock_loads <= 64} {
+  # A tile with its tree but no detailed route (the top may start from the tile's global route):
+  # the tile is routed globally again with its own layers and track reserve from config.mk, and
+  # its wires are estimated from that route.
+  set config [open $::env(PROJECT_ROOT)/flow/hsr_tile/config.mk]
+  set settings [read $config]
+  close $config
+  foreach name {MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_M2} {
+    if {![regexp -line "^export $name\\s*=\\s*(\\S+)" $settings -> value]} {
+      error "flow/hsr_tile/config.mk sets no $name"
+    }
+    set route($name) $value
+  }
+  set_global_routing_layer_adjustment $route(MIN_ROUTING_LAYER)-$route(MAX_ROUTING_LAYER) $route(ROUTE_ADJUSTMENT)
+  set_global_routing_layer_adjustment M2 $route(ROUTE_ADJUSTMENT_M2)
+  set_routing_layers -signal $route(MIN_ROUTING_LAYER)-$route(MAX_ROUTING_LAYER) -clock M4-$route(MAX_ROUTING_LAYER)
+  global_route
+  estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
 }
