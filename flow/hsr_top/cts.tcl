@@ -144,6 +144,13 @@ write_db $build/6_cts_tree.odb
 # REPAIR
 # Margins in ps from rules.mk (SETUP_MARGIN, HOLD_MARGIN), as in global route.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_pin_swap
+source $::env(PROJECT_ROOT)/flow/hsr_top/useful_skew.tcl
+if {[useful_skew $::env(SETUP_MARGIN)]} {
+  detailed_placement
+  estimate_parasitics -placement
+  report_worst_slack -max -digits 1
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_pin_swap
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0
 source $::env(PROJECT_ROOT)/flow/hsr_top/scan_in_delay.tcl
 detailed_placement

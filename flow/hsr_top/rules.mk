@@ -110,10 +110,12 @@ top-clean:
 # CLOCK TREE, ROUTING AND FINAL STAGES
 # These load the fast corner beside the slow one, with the tile's view of each. The top's global
 # route was still overflowing after ten extra passes with the tile's track reserve (0.3, and 0.5
-# on M2), where its placed route had run clean at 0.25 on every layer.
+# on M2), where its placed route had run clean at 0.25 on every layer. With the denser grid of
+# this pass, the route after timing repair stopped at 0.25 (GRT-0232) on the west edge beside
+# the primitive input, where the router proposed 0.18; the reserve is now 0.2.
 TOP_LATE_ENV = $(TOP_ENV) LEVEL_OPEN=$(abspath $(TOP_FLOW)/open.tcl) FLOW_DIR=$(abspath $(TOP_FLOW)) \
   SDC=$(abspath $(TOP_SDC)) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 BUILD_DIR=$(abspath $(TOP_BUILD)) \
-  ROUTE_ADJUSTMENT=0.25 ROUTE_ADJUSTMENT_M2=0.25 SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN)
+  ROUTE_ADJUSTMENT=0.2 ROUTE_ADJUSTMENT_M2=0.2 SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN)
 # Repair margins in ps. The last run's sign-off read hold at FF 10 ps below what the flow's
 # estimates promised on the register port (-4.9 ps against a 5 ps margin), and setup on the
 # drain column 88 ps short where the repair had seen none: the long strip and channel wires
@@ -133,7 +135,7 @@ top-route: $(TOP_BUILD)/8_route.odb
 top-final: $(TOP_BUILD)/9_final.odb
 top-gds: $(TOP_BUILD)/9_final.gds
 
-$(TOP_STAMPS)/6_cts: $(TOP_BUILD)/5_place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/balance_clocks.tcl $(TOP_FLOW)/scan_in_delay.tcl flow/common/port_buffers.tcl $(TOP_LATE_INPUTS)
+$(TOP_STAMPS)/6_cts: $(TOP_BUILD)/5_place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/balance_clocks.tcl $(TOP_FLOW)/useful_skew.tcl $(TOP_FLOW)/scan_in_delay.tcl flow/common/port_buffers.tcl $(TOP_LATE_INPUTS)
 	$(call stamp)
 
 $(TOP_BUILD)/6_cts.odb: $(TOP_STAMPS)/6_cts
