@@ -10,23 +10,25 @@ proc useful_skew {margin} {
   set block [ord::get_db_block]
   set step 21.0
   set groups {}
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
-    set pin [get_property $path_end endpoint]
-    set cell [get_cells -of_objects $pin]
-    if {[get_property $cell is_hierarchical] || [get_property $cell ref_name] in {hsr_tile fakeram7_256x34}} continue
-    if {![string match SDF* [get_property $cell ref_name]]} continue
-    set name [get_full_name $cell]
-    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+  # Path-end objects crash get_property here (Properties::getProperty), so each flop's data
+  # pin is read for its own slack.
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match SDF* $master]} continue
+    set name [$inst getName]
+    set data [get_pins -quiet "$name/D"]
+    if {![llength $data]} continue
+    set slack [get_property $data slack_max]
+    if {![string is double -strict $slack] || $slack >= $margin} continue
     set launch inf
-    foreach output $outputs {
-      set slack [get_property $output slack_max]
-      if {[string is double -strict $slack]} { set launch [expr {min($launch, $slack)}] }
+    foreach output [get_pins -of_objects [get_cells -of_objects $data] -filter "direction == output"] {
+      set out_slack [get_property $output slack_max]
+      if {[string is double -strict $out_slack]} { set launch [expr {min($launch, $out_slack)}] }
     }
-    set need [expr {$margin - [get_property $path_end slack]}]
+    set need [expr {$margin - $slack}]
     set cells [expr {min(5, int(ceil($need / $step)))}]
     while {$cells > 0 && $launch - $cells * $step < 100} { incr cells -1 }
     if {$cells <= 0} continue
-    set inst [$block findInst $name]
     set clock [$inst findITerm CLK]
     set net [$clock getNet]
     dict lappend groups [list [$net getName] $cells] $clock
