@@ -1,17 +1,17 @@
 name,figure,value
 hsr_tile,bench_token_latency_cycles,11
-hsr_tile,cell_area_um2,6710.91
+hsr_tile,cell_area_um2,6808.99
 hsr_tile,core_area_um2,10372.6
 hsr_tile,die_area_um2,10823.7
 hsr_tile,excepted_endpoints,8
 hsr_tile,exceptions,4
-hsr_tile,hold_slack_ns,0.00085
+hsr_tile,hold_slack_ns,0.002013
 hsr_tile,period_ns,0.8889
-hsr_tile,power_mw,16.9534
-hsr_tile,setup_slack_ns,0.009916
+hsr_tile,power_mw,16.9313
+hsr_tile,setup_slack_ns,0.012028
 hsr_tile,synth_cells,43135
 hsr_tile,timed_endpoints,47612
-hsr_tile,wire_length_um,237987
+hsr_tile,wire_length_um,238354
 hsr_top,bench_pixel_views_per_kcycle,1976
 hsr_top,cell_area_um2,3987.32
 hsr_top,core_area_um2,114045
