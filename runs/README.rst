@@ -228,3 +228,12 @@ fakeram7_256x34 model, so they are estimates.
      - 0 router violations
      - not kept
      - Routed top: sign-off and own checks
+   * - tile, commit 48f06c7 (fanout limit), rebuilt from synthesis, sign-off
+     - GDS, full sign-off PASS
+     - +12.0
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - 6,809
+     - Tile rebuilt with a fanout limit (hsr_tile_rebuild.rst)
