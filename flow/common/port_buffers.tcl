@@ -95,6 +95,9 @@ proc buffer_output_ports {} {
     $bterm connect $buffered
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $buffered
+    # The port keeps its net's name: a netlist writer that names nets by port would otherwise
+    # give the gate's net the port's name and drive the port twice.
+    name_port_net $bterm
     foreach {pin supply} {VDD VDD VSS VSS} {
       set supply_net [$block findNet $supply]
       if {$supply_net eq "NULL"} {
@@ -110,4 +113,25 @@ proc buffer_output_ports {} {
     incr added
   }
   return $added
+}
+
+# The net on an output port takes the port's name, and the net that the port left takes the
+# name of the buffer it now feeds with _in. Used when an output buffer goes in, and by
+# flow/hsr_top/port_net_names.tcl on a database whose buffers went in before this rule.
+proc name_port_net {bterm} {
+  set block [ord::get_db_block]
+  set port_name [$bterm getName]
+  set port_net [$bterm getNet]
+  if {[$port_net getName] eq $port_name} { return 0 }
+  set other [$block findNet $port_name]
+  if {$other ne "NULL"} {
+    set buffer ""
+    foreach iterm [$other getITerms] {
+      if {[$iterm isInputSignal]} { set buffer [[$iterm getInst] getName] }
+    }
+    if {$buffer eq ""} { error "net $port_name, which $port_name left, feeds no buffer" }
+    $other rename ${buffer}_in
+  }
+  $port_net rename $port_name
+  return 1
 }
