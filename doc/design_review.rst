@@ -325,9 +325,10 @@ and in the flow.
 Results so far
 --------------
 
-Figures from the routed databases of the latest pass (runs/hsr_top_signoff.rst,
-runs/hsr_tile_eco.rst). Top figures rest on the tile's views and the
-typical-only SRAM model, so they are estimates.
+Figures from the databases rebuilt in the latest pass, from synthesis to GDS
+at both levels (runs/hsr_tile_rebuild.rst, runs/hsr_top_signoff.rst). Top
+figures rest on the tile's views and the typical-only SRAM model, so they
+are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -338,31 +339,33 @@ typical-only SRAM model, so they are estimates.
      - result
    * - R6
      - Top sign-off, hold at FF in shift and capture
-     - Fails by 4.9 ps on 7 endpoints, all ``reg_wdata`` inputs to
-       ``u_regs/hold_data`` (port to register domain); no register-to-core
-       path misses. Flat timing gives -11.6 ps on the same path in shift and
-       -34.2 ps in capture (flat TNS -2.54 ns, other endpoints not read).
+     - Passes in every mode and corner, with a 15 ps hold margin in the top's
+       repair (the last pass missed by 4.9 ps on ``reg_wdata``). Flat timing
+       still reads -12.6 ps in capture on ``reg_req`` into ``u_regs``, which
+       the top alone reads at +8.4 ps.
    * - R9
      - Top sign-off, shift setup at SS
-     - Passes in shift at SS and FF, with the four copies 625 ps apart.
+     - Passes in shift at SS, TT and FF, with the four copies 625 ps apart.
    * - R10
-     - Global route of the placed top (make top-channel), and the top's
-       global and detailed route after the tree
-     - No overflow placed (M3 at 36%) or after the tree, and no detailed
-       route violation.
+     - The top's global route after the tree, and detailed route
+     - No overflow at a 0.2 track reserve; at 0.25 the route after timing
+       repair stopped (GRT-0232) on the west edge beside the primitive
+       input. Detailed route ended with no violation.
    * - R11
-     - Flat timing at FF (make flat-timing); physical report
-     - Flat hold at FF in func -0.7 ps (the top's own -0.7 ps, a resolver
-       to drain scan path), in shift -11.6 ps on ``reg_wdata``; no spine or
-       drain path misses hold. Tiles 0 and 1 are clocked about 100 ps ahead
-       of the other six (their flops 122.7 ps before the top's clk mean at
-       SS), and flat setup at SS is -111.3 ps from the spine's ``tile_rst``
-       into tile 3.
+     - Flat timing (make flat-timing); physical report
+     - Flat hold at FF in func -0.2 ps, inside tile 4 on a scan path (the
+       tile alone +2.0 ps); no spine or drain path misses hold. Tiles 0 and
+       1 are clocked about 110 ps ahead of the other six (their flops
+       -112 ps from the clk mean at SS). Flat setup at SS is -88.3 ps on the
+       drain column from tile 3, as the top's own -76.6 ps.
    * - R12
      - Top sign-off IR
-     - VDD 3.25% and VSS 2.69% against the top's 2.1% share; the worst VSS
-       point is at the plane ``u_plane_bank1_view0``. Fails.
+     - VDD 2.214% against the top's 2.1% share, at the plane
+       ``u_plane_bank1_view1``; VSS passes. The first pass read 3.25% and
+       2.69%: rows under the tiles' south edges had no strap vias, and M5,
+       M6 and M7 now run at half their former pitch. Fails by 0.11 points.
    * - R13
      - Final tile, make physical-report
-     - 87.9 x 123.1 um, aspect 1.400; 64.7% of the core in cells (65.1%
-       with taps) against 60% (-3/+5): fails by 1.7 points.
+     - 87.9 x 123.1 um, aspect 1.400; 65.6% of the core in cells (66.1%
+       with taps) against 60% (-3/+5): fails by 1.1 points, after the
+       fanout limit that cured the tile's ``scan_en`` slew.

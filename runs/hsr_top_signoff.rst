@@ -1,89 +1,98 @@
 Routed top: sign-off and own checks
 ===================================
 
-The top was rebuilt from synthesis on the flow scripts of commit 026489a, with the
-tile's views written one corner a session from the routed tile
-(build/hsr_tile/9_final, commit 5ba3168). Synthesis to detailed route took
-about 2.5 hours on 6 threads; detailed route ended with no violation. The
-tile inside it is build/hsr_tile/10_eco (runs/hsr_tile_eco.rst), whose
-netlist and routing are the 9_final tile's. Every top figure rests on the
-tile's Liberty views and the typical-only fakeram7_256x34 model, so all are
-estimates. The own checks read the sign-off outputs of a complete run of
-the same databases made just before the recorded one; they differ from it
-only in the path of the tile's GDS, and the recorded run repeats their
-figures below.
+The top was rebuilt from synthesis with the scripts of this pass (commits
+48f06c7 to the one that adds this record), on views written one corner a
+session from the signed-off tile (build/hsr_tile/10_eco with its SPEF). The
+tile inside it is that tile, whose own run gives SIGNOFF PASS on the same
+GDS. Every top figure rests on the tile's Liberty views and the typical-only
+fakeram7_256x34 model, so all are estimates.
+
+What changed since the first pass, and why
+------------------------------------------
+
+* IR. The shift IR script on the placed top (stand-in activity) put the worst
+  VDD drop in the row under the tiles' south edge at y 60.21 um, where the
+  last sign-off also had it (clkbuf_4_15, 3.25%): the tiles sit 0.03 um
+  above a row edge, that row was kept under each tile, and its rail had no
+  strap via (tap cells there, which draw nothing, read 42.7 mV). Rows are now
+  cut 0.54 um around each macro. Halving the M5 and M6 pitch (2.7 um) and
+  the M7 pitch (5.4 um) cut the strip's drop by a further 23% on VDD and 37%
+  on VSS in the same script (56.5 to 43.7 mV and 65.4 to 41.2 mV), and the
+  two together to 32.2 and 42.3 mV. Wider M8 straps were refused by pdngen
+  (PDN-0107: at most 2.0 um).
+* Port buffers. Output ports driven by logic (the 36 ``scan_out`` gates) get
+  a BUFx4; the port keeps its net's name (flow/common/port_buffers.tcl). The
+  routed database of this pass was built before that naming rule, and its
+  written netlist drove each ``scan_out`` twice (the scan simulation read X
+  on chains 28 to 31); flow/hsr_top/port_net_names.tcl renamed the 37 nets
+  on 9_final, the GDS was streamed again, and the scan simulation passes.
+* Clock slew. Each plane's clock leaf buffer is upsized to BUFx16f after the
+  plane joins it: clocks now passes (it failed at 66.8 ps against 60 ps).
+* Repair margins. Timing the placed top with the slow corner alone and with
+  both corners showed no gain to the two-corner session (-7.4 and -37.6 ps on
+  the drain column), so the last pass's -88.4 ps came from estimates, not
+  corners. The top now repairs with 60 ps of setup margin and 15 ps of hold
+  margin, slew with a 20% margin, and flow/hsr_top/useful_skew.tcl moves
+  late capture flops behind delay cells where the paths they launch have
+  room (2 flops in this run).
+* Route reserve. Global route after timing repair stopped at 0.25
+  (GRT-0232, "Try reduce the layer adjustment from 25% to 18%") on the west
+  edge beside the primitive input; the reserve is 0.2, with no overflow.
+  Detailed route took 50 minutes on 6 threads, 11,058 violations after the
+  first pass and none at the end.
 
 Sign-off (signoff run signoff/hsr_top.toml --record)
 ----------------------------------------------------
 
-::
+runs/hsr_top_signoff_summary.txt has the command's output and the slack of
+every mode and corner. The misses::
 
-    SIGNOFF OPEN hsr_top (not signed off): 24 passed; open: ir, slack, clocks,
-    electrical, levels
+    slack       setup/func/SS  -76.6 ps  g_tile[3].u_tile/drain_data[41] to u_drain/drain_word[41]; 30 endpoints, -0.608 ns
+    electrical  slew (SS)      9 pins over; u_drain/u_west_column/place9234/A 0.353 ns (at most 0.32)
+    ir          drop/VDD       2.214% (at most 2.1), at u_drain/u_plane_bank1_view1/u_ram (188.4, 25.3)
 
-    slack       setup/func/SS    -88.4 ps  g_tile[3].u_tile/drain_data[60] to u_drain/drain_word[60]; 47 endpoints, -1.499 ns
-    slack       hold/func/FF      -0.7 ps  u_resolver/u_depth_fifo/... to u_drain/read_data[45] SI; 2 endpoints
-    slack       hold/shift/FF     -4.9 ps  reg_wdata[15] to u_regs/hold_data[15]; 7 endpoints
-    slack       hold/capture/FF   -4.9 ps  the same
-    electrical  slew/func/SS      27 pins over; drain_foot_west_50/A 0.458 ns (at most 0.32)
-    electrical  port_buffers      36 ports meet logic with no buffer: scan_out[0] ...
-    clocks      slew/func/TT      66.84 ps (at most 60) at u_drain/drain_word[44] CLK; 2 pins
-    ir          drop/VDD          3.25% (at most 2.1), at clkbuf_4_15__f_core_clk_regs (170.7, 60.2)
-    ir          drop/VSS          2.69% (at most 2.1), at u_drain/u_plane_bank1_view0/u_ram (165.5, 25.0)
+Hold passes in every mode and corner; VSS drop passes.
 
-Passed: placement, size, design, structure, grid, equiv, crossings, bench,
-macros, coverage, power, parasitics, corners, routing, gatesim, LVS, DRC
-(4,359 s), exceptions, constrained, sdc, rtl, mutants and goals. Per mode
-and corner in runs/hsr_top_signoff_summary.txt: setup fails only in func at
-SS; capture setup at SS is +34.5 ps.
-
-What the misses come from
--------------------------
-
-* Setup. The flow's last report gave +58.3 ps on the same database. It
-  loads the slow and fast corners in one session. With the slow corner
-  alone (and the sign-off's functional constraints) the same path reads
-  -88.4 ps: tile 3's ``drain_data[60]`` at 0.780 ns, the west column's two
-  buffers and OR4 (0.35 ns), then four repeaters to the merge (0.38 ns),
-  against a capture clock at 1.458 ns. The repair never saw the miss. The
-  next run repairs setup in a slow-only session.
-* Capture, ``scan_en`` to ``scan_out``. The first run of the top's sign-off
-  failed 24 ports by up to 0.419 ns: the port-to-port path (0.17 ns) was
-  timed from scan_clk0's mean register arrival (0.67 ns at SS) to the
-  scan_out ports of clock copies 1 to 3, whose budget counts from a clock
-  with no latency, since no top register is on them. In capture the tester
-  strobes no scan output and every scan_out is held at 0; the rise of
-  scan_en that opens the gates is followed by a shift-mode strobe one shift
-  cycle later. The capture constraints now carry a false path from scan_en
-  to scan_out with that reason.
-* Structure and crossings. The first run also failed on eight constant
-  reg_rdata bits and eight unread reg_wdata bits (31 to 24, wider than any
-  register) and on 710 unlisted crossings. The configuration now lists both
-  the bits and the crossings: the handshake synchronizers, both reset
-  synchronizers and the held register data, qualified by the synchronized
-  handshake. Both checks then pass.
-* IR. The top's grid is the first pass's. Both worst points lie in the
-  south-east corner, over the drain and the plane bank.
-
-Own checks
-----------
+Own checks on the same databases
+--------------------------------
 
 ::
 
-    FLAT func SS     setup flat -111.3  top -88.4  tile +9.9 ps; worst u_spine/tile_rst -> g_tile[3] drain
-    FLAT func FF     hold  flat -0.7    top -0.7   tile +0.8 ps
-    FLAT shift FF    hold  flat -11.6   top -4.2   tile +6.5 ps; reg_wdata[15] -> u_regs/hold_data[15]
-    FLAT capture FF  hold  flat -34.2   top -11.6  tile +0.8 ps; the same path; flat TNS -2.54 ns
-    FLAT shift SS    setup flat +210.6, hold +13.0 ps                         PASS
-    FLAT capture SS  not finished in this pass
-    SHIFT_IR hsr_tile  VDD 1.017 mV 0.161%   VSS 1.166 mV 0.185%   limit 2.362 mV   PASS
-    SHIFT_IR hsr_top   VDD 27.52 mV 4.368%   VSS 19.41 mV 3.082%   limit 16.54 mV   FAIL
-    SCAN SIM  36 chains, 1,750 shift cycles on the final netlists   PASS
-    PHYSICAL hsr_tile  utilization 64.7% (60% -3/+5) FAIL; aspect 1.400; SLVT 22.4%; chains 4 x 1,682
-    PHYSICAL hsr_top   SLVT 19.7%; 3,761 top flops all chained; outline 204.1 x 567.0 um
+    SCAN SIM PASS (580 s), 36 chains on the renamed netlist
+    SHIFT_IR hsr_top VDD 16.512 mV 2.621%, VSS 13.100 mV 2.079% (limit 16.538 mV, 2.625%): PASS
+    PHYSICAL slvt_share 19.51%; outline 204.066 x 567.000 um
+    PHYSICAL tiles 0 and 1: flops -112 ps from the clk mean at SS; tiles 2 to 7 within +-17 ps
 
-Clock tree (make physical-report, func, SS): the top's clk registers land
-at 628.6 / 650.3 / 674.7 ps (min / mean / max), skew 46.1 ps; reg_clk at
-689.0 ps. Each tile's flops land, by its view's 256.8 ps insertion, 122.7 ps
-(tiles 0 and 1) to 13.8 ps (tile 6) before the top's clk mean: the tree
-reaches tiles 0 and 1 about 100 ps earlier than the other six.
+The shift IR script read the flow's SPEF of 9_final, written before the
+renaming, so the 37 renamed nets had no parasitics there.
+
+Flat timing (make flat-timing, on the sign-off outputs of both levels)::
+
+    func    SS  setup flat   -88.3 top   -76.6 tile    12.0   hold flat   12.8 top   30.6 tile   14.7
+        worst setup: g_tile[3].u_tile/u_tile_drain/drain_data[41]$_SDFF_PN0_/QN -> u_drain/drain_word[41]$_DFF_P_/D
+    func    FF  setup flat   137.7 top   174.1 tile   239.2   hold flat   -0.2 top   11.9 tile    2.0
+        worst hold:  g_tile[4].u_tile/u_tile_in/beat0_chain[42]$_DFF_P_/QN -> g_tile[4].u_tile/u_tile_in/g_group[0].g_edge[2].offset_q[8]$_DFF_P_/SI
+    shift   SS  setup flat    30.7 top   486.0 tile   936.3   hold flat   23.9 top   32.9 tile   23.9
+    shift   FF  setup flat   599.4 top   822.9 tile  1085.9   hold flat    5.9 top   12.6 tile    5.9
+    capture SS  setup flat    52.0 top   134.8 tile   560.2   hold flat  -28.2 top   13.9 tile   14.7
+        worst hold:  scan_en -> u_regs/reg_rdata[11]$_DFFE_PP_/SE
+    capture FF  setup flat   576.8 top   575.7 tile   856.9   hold flat  -12.6 top    8.4 tile    2.0
+        worst hold:  reg_req -> u_regs/request$_SDFFE_PP0P_/D
+
+The port paths of the last two hold misses read their budgets against the
+mean clock arrival of the flat netlist, which includes the tiles' registers;
+the top alone passes them. The -0.2 ps lies inside tile 4.
+
+What is left
+------------
+
+* Setup on the drain column from tile 3: tile 3's clk pin is reached about
+  100 ps after tiles 0 and 1, and its drain bits then cross about 450 um of
+  strip. Clocking the upper tiles earlier moves the spine's ``tile_rst``
+  into them the other way (+57.8 ps estimated), so both need the trunk and
+  the column together.
+* The west column's repeaters: nine inputs over the slew limit by up to
+  33 ps; an ECO of upsized drivers on the routed database is the next step.
+* IR: 0.11 points over at the south-east plane; the M8 straps over the strip
+  are at 1.6 um of the 2.0 um allowed.

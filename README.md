@@ -12,41 +12,42 @@ at 1.125 GHz.
 
 ![Routed tile](runs/hsr_tile_route.png) ![Routed top](runs/hsr_top_route.png)
 
-The design is **not signed off**. Both levels are routed, filled and
-streamed to GDS, and `signoff run --record` has been run in full on each.
-The tile fails one check (electrical: `scan_en` slew); the top passes its
-function, equivalence, routing, DRC, LVS and crossing checks and is open on
-timing, electrical, clock slew and IR (below). Both verdicts are SIGNOFF
-OPEN: every miss is on the pending list.
+The tile is signed off: `signoff run signoff/hsr_tile.toml` gives
+**SIGNOFF PASS** (27 checks). The top is **not signed off**: it is routed,
+filled and streamed, and its full `signoff run --record` is SIGNOFF OPEN on
+three checks (slack, electrical, ir), each on the pending list with its
+figure (below).
 
 ## Targets and results
 
+Every figure below comes from the databases built by the scripts of commit
+`48f06c7` and later commits of this pass (up to the commit that adds this
+README text), from synthesis to GDS at both levels.
 Tile figures come from `signoff run signoff/hsr_tile.toml --record` on
-build/hsr_tile/10_eco: the routed tile made by the scripts of commit
-`5ba3168`, with the supply pins of its four port buffers tied by the ECO
-stage of commit `026489a` (runs/hsr_tile_eco.rst). Top figures come from
-`signoff run signoff/hsr_top.toml --record` on the top routed by the flow
-scripts of commit `026489a`, with the tile's views written from that routed tile; they rest on
-Liberty views of the tile and on the typical-only fakeram7_256x34 model, so
-they are estimates. runs/hsr_top_signoff.rst has the top's run.
+build/hsr_tile/10_eco (runs/hsr_tile_rebuild.rst). Top figures come from
+`signoff run signoff/hsr_top.toml --record` on build/hsr_top/9_final, whose
+output-port nets were renamed by flow/hsr_top/port_net_names.tcl
+(runs/hsr_top_signoff.rst); they rest on Liberty views of the tile and on
+the typical-only fakeram7_256x34 model, so they are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput | at least 1,931 pixel-views per 1,000 cycles | 1,976 (259 cycles a screen tile) | top bench, workload |
 | token latency | at most 12 cycles | 11 | tile sign-off, bench |
-| tile setup, routed | no violation, 27 ps uncertainty | +9.9 ps func SS; every mode and corner passes | tile sign-off |
-| tile hold, routed | 8 ps uncertainty, no violation | +0.85 ps at FF capture; every mode and corner passes | tile sign-off |
-| top setup | as the tile | -88.4 ps func SS (47 endpoints, TNS -1.50 ns); shift and capture pass (capture SS +34.5 ps) | top sign-off |
-| top hold | as the tile | -4.9 ps FF shift and capture (7 endpoints), -0.7 ps FF func (2) | top sign-off |
-| flat timing | | func SS setup -111.3 ps; FF hold -0.7 ps func, -11.6 ps shift, -34.2 ps capture | make flat-timing |
-| static IR, functional | 3% a rail at 1.25 x power, split top 2.1% and tile 0.3% at 1 x | tile VDD 0.12%, VSS 0.14%; top VDD 3.25%, VSS 2.69% (estimate) | sign-off ir |
-| static IR, shift | tile 0.375% and top 2.625% at 1.25 x shift power | tile VDD 0.161%, VSS 0.185%; top VDD 4.37%, VSS 3.08% | make shift-ir |
-| tile power | | 16.95 mW (workload, TT) | tile sign-off |
-| tile port skew | 5% of the period | 29.8 ps at SS | tile sign-off |
-| tile cells | 22,000 planned | 43,135 after synthesis, 41,132 logic cells signed off | tile sign-off |
-| tile outline | aspect 1.4 at 60% utilization | 87.9 x 123.1 um, aspect 1.400, 64.7% (fails 60% -3/+5) | make physical-report |
+| tile setup, routed | no violation, 27 ps uncertainty | +12.0 ps func SS; every mode and corner passes | tile sign-off |
+| tile hold, routed | 8 ps uncertainty, no violation | +2.0 ps at FF in every mode | tile sign-off |
+| tile slew | 0.32 ns | 0.236 ns worst at SS | tile sign-off |
+| top setup | as the tile | -76.6 ps func SS (30 endpoints, TNS -0.608 ns, drain column from tile 3); shift and capture pass | top sign-off |
+| top hold | as the tile | passes in every mode and corner | top sign-off |
+| flat timing | | func SS setup -88.3 ps; hold -0.2 ps func FF, -12.6 ps capture FF, -28.2 ps capture SS; shift passes | make flat-timing |
+| static IR, functional | 3% a rail at 1.25 x power, split top 2.1% and tile 0.3% at 1 x | tile VDD 0.131%, VSS 0.107%; top VDD 2.214% (fails), VSS passes (estimate) | sign-off ir |
+| static IR, shift | tile 0.375% and top 2.625% at 1.25 x shift power | tile VDD 0.195%, VSS 0.230%; top VDD 2.621%, VSS 2.079% | make shift-ir |
+| tile power | | 16.93 mW (workload, TT) | tile sign-off |
+| tile port skew | 5% of the period | 25.7 ps at SS | tile sign-off |
+| tile cells | 22,000 planned | 43,135 after synthesis, 48,519 placed logic cells signed off | tile sign-off, make physical-report |
+| tile outline | aspect 1.4 at 60% utilization | 87.9 x 123.1 um, aspect 1.400; 65.6% of the core in cells, 66.1% with taps (fails 60% -3/+5) | make physical-report |
 | die | 160 x 430 um planned | 204.1 x 567.0 um | make physical-report |
-| SLVT share | at most 25% | tile 22.4%, top 19.7% | make physical-report |
+| SLVT share | at most 25% | tile 21.8%, top 19.5% | make physical-report |
 | scan balance | within 5% | 1,682 flops on each tile chain (0%) | make physical-report |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage |
 
@@ -59,35 +60,36 @@ Closed:
 - Four-state reset simulation in Icarus at both levels (make reset-sim).
 - Scan shift simulation through all 36 chains on the final netlists of both
   levels (make scan-sim), which also writes the shift workload.
-- The RTL is frozen at commit `3a5c1c7` ("Sculpin-HSR plan", RTL freeze).
-- Tile: every sign-off check but electrical passes, among them timing in
-  every mode at SS, TT and FF, grid, IR, DRC, LVS, equivalence, crossings,
-  clocks, power, gatesim and mutants.
-- Top: routed with no detailed-route violation and streamed; equivalence,
-  bench, gatesim, mutants, coverage, crossings, structure, grid, routing,
-  DRC, LVS, constraints and power pass in sign-off.
+- The RTL is frozen at commit `3a5c1c7` ("Sculpin-HSR plan", RTL freeze);
+  it has not changed since.
+- Tile: SIGNOFF PASS, 27 checks, among them timing in every mode at SS, TT
+  and FF, electrical, grid, IR, DRC, LVS, equivalence, crossings, clocks,
+  power, gatesim and mutants.
+- Top: every check but slack, electrical and ir passes in sign-off, among
+  them hold in every mode and corner, clocks, equivalence, bench, gatesim,
+  mutants, crossings, routing, LVS and DRC; the tile's own run (levels)
+  passes. Shift IR passes at both levels.
 
 Open (every sign-off miss is listed in signoff/pending with its figure):
-- Tile electrical: `scan_en` reaches 53 SE pins through one BUFx10 at
-  0.386 ns against 0.32 ns. The routed repair in the ECO stage
-  (make tile-eco ECO_REPAIR=1) places the buffer, but its detailed route
-  did not finish in two hours (runs/hsr_tile_eco.rst).
-- Top setup at SS (-88.4 ps) on the drain column from tile 3. The flow's
-  repair loads the slow and fast corners in one session and reads this path
-  as met (+58.3 ps); with the slow corner alone it reads -88.4 ps, as
-  sign-off does. Repair needs a slow-only session.
-- Top hold at FF, -4.9 ps on `reg_wdata` inputs in shift and capture.
-- Top electrical: slew up to 0.458 ns at the west drain foot (27 pins at
-  SS), and the 36 `scan_out` ports have no output buffer after their
-  `scan_en` gate (the port buffer script handles inputs only).
-- Top clock slew at TT, 66.8 ps against 60 ps on two drain flops.
-- Top IR: the grid is the first pass's, and drops 3.25% (functional) and
-  4.37% (shift) against 2.1% and 2.625%.
-- Tile utilization 64.7% against 60% (-3/+5).
-- Flat setup -111.3 ps at SS from the spine's `tile_rst` into tile 3, and
-  flat hold at FF of -11.6 ps in shift and -34.2 ps in capture on
-  `reg_wdata` (TNS -2.54 ns in capture; the other endpoints not read). Flat
-  timing of capture at SS did not finish in this pass.
+- Top setup at SS, -76.6 ps on 30 paths of the drain column from tile 3
+  (about 450 um of strip wire to the drain word registers). The repair ran
+  with a 60 ps margin, and extraction still reads the column slower than the
+  flow's estimates.
+- Top electrical: 9 repeater inputs of the west drain column at up to
+  0.353 ns slew at SS against 0.32 ns.
+- Top IR: VDD 2.214% against 2.1% at the plane `u_plane_bank1_view1` in the
+  south-east corner (it was 3.25%; VSS now passes).
+- Tile utilization 66.1% with taps against the 65% ceiling of 60% (-3/+5):
+  the fanout limit that cured the `scan_en` slew, and the hold repair of the
+  scan paths it lengthened.
+- Flat timing (make flat-timing): setup -88.3 ps at SS on the same drain
+  path; hold at FF -0.2 ps inside tile 4 on a scan path (the tile alone
+  reads +2.0 ps), -12.6 ps at FF in capture on `reg_req` into `u_regs`
+  (the top alone +8.4 ps) and -28.2 ps at SS in capture on `scan_en` into
+  `u_regs` (the top alone +13.9 ps); runs/hsr_top_signoff.rst has every
+  mode and corner.
+- Tiles 0 and 1 are clocked about 110 ps ahead of the other six (their
+  flops -112 ps from the clk mean at SS).
 - The shift-to-capture sequence is not simulated.
 - One tile mutant survives: a pass clock gate's clock inverted. The held
   registers then load half a cycle early, and no register reads them at the
