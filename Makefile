@@ -128,7 +128,9 @@ ECO_REPAIR ?= 0
 $(TILE_BUILD)/10_eco.odb $(TILE_BUILD)/10_eco.def $(TILE_BUILD)/10_eco.v $(TILE_BUILD)/10_eco.spef &: $(TILE_STAMPS)/10_eco
 	$(TILE_LATE) LOG=10_eco SCRIPT=flow/common/eco.tcl ECO_REPAIR=$(ECO_REPAIR)
 
-$(TILE_BUILD)/10_eco.gds: $(TILE_BUILD)/10_eco.def
+# The streams follow their stage's stamp, so that a DEF written again with the same inputs is not
+# streamed again: a stream carries its date, and a new one no longer matches a sign-off run.
+$(TILE_BUILD)/10_eco.gds: $(TILE_STAMPS)/10_eco | $(TILE_BUILD)/10_eco.def
 	$(call stream,hsr_tile,,)
 
 # The layer map's LEF paths count from the DEF's folder, so the technology file is written
@@ -139,13 +141,13 @@ KIT_GDS := $(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 define stream
 	$(PYTHON_EXE) $(ORFS_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
 	  --output $(dir $@)klayout.lyt --lef-files $(KIT_LEFS) $(2) --reference-dir $(abspath $(dir $@))
-	klayout -zz -rd design_name=$(1) -rd in_def=$(abspath $<) -rd in_files="$(KIT_GDS) $(3)" \
+	klayout -zz -rd design_name=$(1) -rd in_def=$(abspath $(basename $@).def) -rd in_files="$(KIT_GDS) $(3)" \
 	  -rd seal_file="" -rd out_file=$(abspath $@) -rd tech_file=$(abspath $(dir $@)klayout.lyt) -rd layer_map="" \
 	  -r $(ORFS_HOME)/util/def2stream.py > $(dir $@)logs/$(notdir $@).log 2>&1 || { tail $(dir $@)logs/$(notdir $@).log; exit 1; }
 endef
 PYTHON_EXE ?= python3
 
-$(TILE_BUILD)/9_final.gds: $(TILE_BUILD)/9_final.def
+$(TILE_BUILD)/9_final.gds: $(TILE_STAMPS)/9_final | $(TILE_BUILD)/9_final.def
 	$(call stream,hsr_tile,,)
 
 tile-check: $(TILE_BUILD)/5_place.odb

@@ -237,3 +237,12 @@ fakeram7_256x34 model, so they are estimates.
      - 0
      - 6,809
      - Tile rebuilt with a fanout limit (hsr_tile_rebuild.rst)
+   * - top, this pass (denser grid, port buffers, margins), views of the signed-off tile
+     - GDS, full sign-off
+     - -76.6
+     - -608
+     - +9.8
+     - 0
+     - 0 router violations
+     - not kept
+     - Routed top: sign-off and own checks (hsr_top_signoff.rst)

@@ -162,5 +162,5 @@ $(TOP_BUILD)/9_final.odb $(TOP_BUILD)/9_final.def $(TOP_BUILD)/9_final.v &: $(TO
 # The planes have no layout of their own in the kit, so their cells stay empty in the stream.
 # The stream is two commands, so the setting is exported to both.
 $(TOP_BUILD)/9_final.gds: export GDS_ALLOW_EMPTY = fakeram7_256x34
-$(TOP_BUILD)/9_final.gds: $(TOP_BUILD)/9_final.def $(TILE_BUILD)/$(TILE_FINAL).gds
+$(TOP_BUILD)/9_final.gds: $(TOP_STAMPS)/9_final $(TILE_BUILD)/$(TILE_FINAL).gds | $(TOP_BUILD)/9_final.def
 	$(call stream,hsr_top,$(KIT)/lef/fakeram7_256x34.lef $(abspath $(TILE_VIEWS))/hsr_tile.lef,$(abspath $(TILE_BUILD))/$(TILE_FINAL).gds)
