@@ -45,8 +45,12 @@ What changed since the first pass, and why
 Sign-off (signoff run signoff/hsr_top.toml --record)
 ----------------------------------------------------
 
-runs/hsr_top_signoff_summary.txt has the command's output and the slack of
-every mode and corner. The misses::
+Verdict: SIGNOFF OPEN, 26 checks passed, open: slack, electrical, ir. DRC
+passed in 2,326 s. runs/hsr_top_signoff_summary.txt has the command's output
+and the slack of every mode and corner. A first full run of the same
+databases failed only levels: it read the tile's sign-off folder while the
+tile's run on the re-streamed tile GDS was rewriting it. The recorded run
+came after that tile run had passed. The misses::
 
     slack       setup/func/SS  -76.6 ps  g_tile[3].u_tile/drain_data[41] to u_drain/drain_word[41]; 30 endpoints, -0.608 ns
     electrical  slew (SS)      9 pins over; u_drain/u_west_column/place9234/A 0.353 ns (at most 0.32)

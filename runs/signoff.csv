@@ -21,7 +21,7 @@ hsr_top,exceptions,17
 hsr_top,hold_slack_ns,0.009771
 hsr_top,max_delays_ns,3.3889
 hsr_top,period_ns,0.8889
-hsr_top,power_mw,41.8521
+hsr_top,power_mw,177.303
 hsr_top,setup_slack_ns,-0.076568
 hsr_top,synth_cells,19573
 hsr_top,timed_endpoints,34543

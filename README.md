@@ -14,9 +14,9 @@ at 1.125 GHz.
 
 The tile is signed off: `signoff run signoff/hsr_tile.toml` gives
 **SIGNOFF PASS** (27 checks). The top is **not signed off**: it is routed,
-filled and streamed, and its full `signoff run --record` is SIGNOFF OPEN on
-three checks (slack, electrical, ir), each on the pending list with its
-figure (below).
+filled and streamed, and its full `signoff run --record` is SIGNOFF OPEN
+with 26 checks passed and three open (slack, electrical, ir), each on the
+pending list with its figure (below).
 
 ## Targets and results
 
@@ -37,8 +37,8 @@ the typical-only fakeram7_256x34 model, so they are estimates.
 | tile setup, routed | no violation, 27 ps uncertainty | +12.0 ps func SS; every mode and corner passes | tile sign-off |
 | tile hold, routed | 8 ps uncertainty, no violation | +2.0 ps at FF in every mode | tile sign-off |
 | tile slew | 0.32 ns | 0.236 ns worst at SS | tile sign-off |
-| top setup | as the tile | -76.6 ps func SS (30 endpoints, TNS -0.608 ns, drain column from tile 3); shift and capture pass | top sign-off |
-| top hold | as the tile | passes in every mode and corner | top sign-off |
+| top setup | as the tile | -76.6 ps func SS (30 endpoints, TNS -0.608 ns, drain column from tile 3); TT +82.8, FF +174.1; shift and capture pass (capture SS +113.7 ps) | top sign-off |
+| top hold | as the tile | passes in every mode and corner, worst +9.8 ps at FF in shift and capture | top sign-off |
 | flat timing | | func SS setup -88.3 ps; hold -0.2 ps func FF, -12.6 ps capture FF, -28.2 ps capture SS; shift passes | make flat-timing |
 | static IR, functional | 3% a rail at 1.25 x power, split top 2.1% and tile 0.3% at 1 x | tile VDD 0.131%, VSS 0.107%; top VDD 2.214% (fails), VSS passes (estimate) | sign-off ir |
 | static IR, shift | tile 0.375% and top 2.625% at 1.25 x shift power | tile VDD 0.195%, VSS 0.230%; top VDD 2.621%, VSS 2.079% | make shift-ir |
@@ -65,10 +65,10 @@ Closed:
 - Tile: SIGNOFF PASS, 27 checks, among them timing in every mode at SS, TT
   and FF, electrical, grid, IR, DRC, LVS, equivalence, crossings, clocks,
   power, gatesim and mutants.
-- Top: every check but slack, electrical and ir passes in sign-off, among
-  them hold in every mode and corner, clocks, equivalence, bench, gatesim,
-  mutants, crossings, routing, LVS and DRC; the tile's own run (levels)
-  passes. Shift IR passes at both levels.
+- Top: every check but slack, electrical and ir passes in sign-off (26),
+  among them hold in every mode and corner, clocks, equivalence, bench,
+  gatesim, mutants, crossings, routing, LVS, DRC and levels (the tile's own
+  run on the same GDS). Shift IR passes at both levels.
 
 Open (every sign-off miss is listed in signoff/pending with its figure):
 - Top setup at SS, -76.6 ps on 30 paths of the drain column from tile 3
