@@ -20,9 +20,13 @@ pending list with its figure (below).
 
 ## Targets and results
 
-Every figure below comes from the databases built by the scripts of commit
-`48f06c7` and later commits of this pass (up to the commit that adds this
-README text), from synthesis to GDS at both levels.
+Every figure below comes from databases built from synthesis to GDS in
+this pass: the tile by the scripts of commit `48f06c7`, the top by those of
+commit `0b9de2a`, with its output-port nets renamed on the routed database
+by flow/hsr_top/port_net_names.tcl of commit `ff54fb4`. Later commits change
+records only, and the GDS stream rule (`c172272`). A clean `make signoff`
+at this commit builds the top with that renaming rule in its port buffer
+step, so its nets are named as in the signed-off database from the start.
 Tile figures come from `signoff run signoff/hsr_tile.toml --record` on
 build/hsr_tile/10_eco (runs/hsr_tile_rebuild.rst). Top figures come from
 `signoff run signoff/hsr_top.toml --record` on build/hsr_top/9_final, whose
