@@ -92,6 +92,21 @@ if {$design eq "hsr_top"} {
 # The SDC is read as after the clock tree, so that port budgets count from the mean arrival.
 set ::clock_tree_built 1
 set sdc $root/constraints/[expr {$design eq "hsr_tile" ? "hsr_tile" : "hsr_top"}]_$mode.sdc
+# The top's copy takes its port references from scripts/top_port_reference.tcl.
+if {$design eq "hsr_top"} {
+  if {![file readable $sdc]} { stop "$sdc cannot be read" }
+  set source [open $sdc]
+  set text [read $source]
+  close $source
+  set helpers "source /opt/signoff/sdc.tcl\n"
+  if {[string first $helpers $text] < 0} { stop "[file tail $sdc] does not source the sign-off's SDC helpers" }
+  set ::top_blocks [lmap tile $tiles { get_full_name $tile }]
+  set text [string map [list $helpers "${helpers}source $root/scripts/top_port_reference.tcl\n"] $text]
+  set sdc $output/${view}_${mode}_$corner.sdc
+  set sink [open $sdc w]
+  puts -nonewline $sink $text
+  close $sink
+}
 sta::redirect_string_begin
 set sdc_failed [catch {read_sdc $sdc} sdc_error]
 set sdc_log [sta::redirect_string_end]
