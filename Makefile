@@ -197,11 +197,11 @@ ci-early: $(TILE_BUILD)/5_place.odb
 # SLVT share, utilization, aspect, scan balance, skew and insertion delay of each level; flat
 # timing of both netlists with each copy's SPEF from the sign-off runs; IR in shift. The tile
 # runs ahead of the top in shift-ir, whose top reads each tile's power from the tile's run.
-# Each level's final database: the tile's after its ECO stage.
-REPORT_LEVELS := hsr_tile:$(TILE_FINAL) hsr_top:9_final
+# Each level's final database, after its ECO stage.
+REPORT_LEVELS := hsr_tile:$(TILE_FINAL) hsr_top:$(TOP_FINAL)
 .PHONY: physical-report flat-timing shift-ir
 
-physical-report: $(TILE_BUILD)/$(TILE_FINAL).odb $(TOP_BUILD)/9_final.odb
+physical-report: $(TILE_BUILD)/$(TILE_FINAL).odb $(TOP_BUILD)/$(TOP_FINAL).odb
 	mkdir -p build/physical_report
 	status=0; for final in $(REPORT_LEVELS); do level=$${final%%:*}; stage=$${final##*:}; \
 	  for mode in func capture; do for corner in ss ff; do \
@@ -220,7 +220,7 @@ flat-timing:
 	  grep '^FLAT' build/flat_timing/$${mode}_$$corner.log; \
 	done; done; exit $$status
 
-shift-ir: $(TILE_BUILD)/$(TILE_FINAL).odb $(TOP_BUILD)/9_final.odb
+shift-ir: $(TILE_BUILD)/$(TILE_FINAL).odb $(TOP_BUILD)/$(TOP_FINAL).odb
 	mkdir -p build/shift_ir
 	status=0; for final in $(REPORT_LEVELS); do level=$${final%%:*}; stage=$${final##*:}; \
 	  IR_DB=$(abspath build)/$$level/$$stage.odb IR_SPEF=$(abspath build)/$$level/$$stage.spef \
@@ -238,7 +238,7 @@ signoff:
 signoff-tile: $(TILE_BUILD)/$(TILE_FINAL).gds
 	signoff run signoff/hsr_tile.toml -j 4
 
-signoff-top: signoff-tile $(TOP_BUILD)/9_final.gds
+signoff-top: signoff-tile $(TOP_BUILD)/$(TOP_FINAL).gds
 	signoff run signoff/hsr_top.toml -j 4
 
 own-checks: signoff-top
@@ -249,7 +249,7 @@ own-checks: signoff-top
 # The description of each level's chains is written from its final database, with the netlist
 # that the shift simulation then flushes. The top's simulation reads the tile's description.
 TILE_SCAN_STAGE ?= $(TILE_FINAL)
-TOP_SCAN_STAGE ?= 9_final
+TOP_SCAN_STAGE ?= $(TOP_FINAL)
 .PHONY: scan-chains scan-sim
 scan-chains: $(TILE_BUILD)/$(TILE_SCAN_STAGE).odb $(TOP_BUILD)/$(TOP_SCAN_STAGE).odb
 	SCAN_DB=$(TILE_BUILD)/$(TILE_SCAN_STAGE).odb SCAN_NETLIST=build/scan_sim/hsr_tile.v \

@@ -6,6 +6,7 @@
 # register clock muxes, where every mode passes through it. All arrivals are the late ones at
 # the slow corner.
 set block [ord::get_db_block]
+source $::env(PROJECT_ROOT)/flow/hsr_top/clock_edits.tcl
 set delay_buffers {}
 foreach inst [$block getInsts] {
   if {[string match *delaybuf_* [$inst getName]]} {
@@ -56,28 +57,6 @@ proc flops_below {iterm} {
     }
   }
   return $pins
-}
-
-# One BUFx12 between a net and some of its loads, placed at the net's driver. It goes in by odb,
-# since insert_buffer crashes while naming a buffer in this hierarchy.
-proc delay_loads {net loads name} {
-  set block [ord::get_db_block]
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-  }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
-  set delayed [odb::dbNet_create $block ${name}_out]
-  $delayed setSigType CLOCK
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $delayed
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $delayed
-  $buffer setLocation {*}[$driver getLocation]
-  $buffer setPlacementStatus PLACED
-  return $delayed
 }
 
 # Delays the early subtrees under a net until each comes within half a buffer of the latest.

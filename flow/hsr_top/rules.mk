@@ -3,6 +3,8 @@ TOP_BUILD     ?= build/hsr_top
 TOP_SCRATCH   ?= build/flow_top
 TOP_STAMPS    := $(TOP_BUILD)/stamps
 TOP_CORES     := 6
+# The top's last stage, which sign-off and the own checks read
+TOP_FINAL     := 11_swap
 ORFS_HOME     ?= /opt/orfs/flow
 TILE_VIEWS    ?= $(TOP_BUILD)/views
 TILE_VIEW_DB  ?= build/hsr_tile/$(TILE_FINAL).odb
@@ -128,14 +130,15 @@ TOP_LATE_RUN = $(TOP_LATE_ENV) openroad -no_splash -exit -threads $(TOP_CORES)
 TOP_LATE_INPUTS = $(TOP_FLOW)/rules.mk $(TOP_FLOW)/open.tcl $(TOP_FLOW)/libraries.tcl flow/common/report.tcl $(TOP_SDC) \
   $(TILE_VIEWS)/hsr_tile_ss.lib $(TILE_VIEWS)/hsr_tile_ff.lib FORCE
 
-.PHONY: top-cts top-grt top-route top-final top-gds
+.PHONY: top-cts top-grt top-route top-final top-eco top-gds
 top-cts: $(TOP_BUILD)/6_cts.odb
 top-grt: $(TOP_BUILD)/7_grt.odb
 top-route: $(TOP_BUILD)/8_route.odb
 top-final: $(TOP_BUILD)/9_final.odb
-top-gds: $(TOP_BUILD)/9_final.gds
+top-eco: $(TOP_BUILD)/11_swap.odb
+top-gds: $(TOP_BUILD)/$(TOP_FINAL).gds
 
-$(TOP_STAMPS)/6_cts: $(TOP_BUILD)/5_place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/balance_clocks.tcl $(TOP_FLOW)/useful_skew.tcl $(TOP_FLOW)/scan_in_delay.tcl flow/common/port_buffers.tcl $(TOP_LATE_INPUTS)
+$(TOP_STAMPS)/6_cts: $(TOP_BUILD)/5_place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/balance_clocks.tcl $(TOP_FLOW)/clock_edits.tcl $(TOP_FLOW)/useful_skew.tcl $(TOP_FLOW)/scan_in_delay.tcl flow/common/port_buffers.tcl $(TOP_LATE_INPUTS)
 	$(call stamp)
 
 $(TOP_BUILD)/6_cts.odb: $(TOP_STAMPS)/6_cts
@@ -159,8 +162,31 @@ $(TOP_STAMPS)/9_final: $(TOP_BUILD)/8_route.odb flow/common/final.tcl $(TOP_LATE
 $(TOP_BUILD)/9_final.odb $(TOP_BUILD)/9_final.def $(TOP_BUILD)/9_final.v &: $(TOP_STAMPS)/9_final
 	$(TOP_LATE_RUN) -log $(TOP_BUILD)/logs/9_final.log flow/common/final.tcl
 
+# ECO ON THE ROUTED TOP
+# Power straps on M8 and M9, useful skew and repair on the extracted wires, routed incrementally.
+# Margins in ps.
+TOP_ECO_SETUP_MARGIN ?= 20
+TOP_ECO_HOLD_MARGIN  ?= 5
+# The ECO's detailed route is most of its time and runs alone.
+TOP_ECO_CORES := 12
+$(TOP_STAMPS)/10_eco: $(TOP_BUILD)/9_final.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/power_straps.tcl $(TOP_FLOW)/useful_skew.tcl \
+                      $(TOP_FLOW)/clock_edits.tcl flow/common/port_buffers.tcl $(TOP_LATE_INPUTS)
+	$(call stamp,ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN))
+
+$(TOP_BUILD)/10_eco.odb $(TOP_BUILD)/10_eco.def $(TOP_BUILD)/10_eco.v $(TOP_BUILD)/10_eco.spef &: $(TOP_STAMPS)/10_eco
+	ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) $(TOP_LATE_ENV) \
+	  openroad -no_splash -exit -threads $(TOP_ECO_CORES) -log $(TOP_BUILD)/logs/10_eco.log $(TOP_FLOW)/eco.tcl
+
+# Threshold swap on the routed ECO: faster cells of the same footprint where setup still misses.
+TOP_SWAP_SETUP_MARGIN ?= 5
+$(TOP_STAMPS)/11_swap: $(TOP_BUILD)/10_eco.odb $(TOP_BUILD)/10_eco.spef $(TOP_FLOW)/vt_swap.tcl $(TOP_LATE_INPUTS)
+	$(call stamp,SWAP_SETUP_MARGIN=$(TOP_SWAP_SETUP_MARGIN))
+
+$(TOP_BUILD)/11_swap.odb $(TOP_BUILD)/11_swap.def $(TOP_BUILD)/11_swap.v $(TOP_BUILD)/11_swap.spef &: $(TOP_STAMPS)/11_swap
+	SWAP_SETUP_MARGIN=$(TOP_SWAP_SETUP_MARGIN) $(TOP_LATE_RUN) -log $(TOP_BUILD)/logs/11_swap.log $(TOP_FLOW)/vt_swap.tcl
+
 # The planes have no layout of their own in the kit, so their cells stay empty in the stream.
 # The stream is two commands, so the setting is exported to both.
-$(TOP_BUILD)/9_final.gds: export GDS_ALLOW_EMPTY = fakeram7_256x34
-$(TOP_BUILD)/9_final.gds: $(TOP_STAMPS)/9_final $(TILE_BUILD)/$(TILE_FINAL).gds | $(TOP_BUILD)/9_final.def
+$(TOP_BUILD)/11_swap.gds: export GDS_ALLOW_EMPTY = fakeram7_256x34
+$(TOP_BUILD)/11_swap.gds: $(TOP_STAMPS)/11_swap $(TILE_BUILD)/$(TILE_FINAL).gds | $(TOP_BUILD)/11_swap.def
 	$(call stream,hsr_top,$(KIT)/lef/fakeram7_256x34.lef $(abspath $(TILE_VIEWS))/hsr_tile.lef,$(abspath $(TILE_BUILD))/$(TILE_FINAL).gds)

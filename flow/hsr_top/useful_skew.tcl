@@ -6,7 +6,8 @@
 # behind BUFx12 delay cells on its own leaf, about 21 ps a cell, until its setup slack reaches
 # the repair margin, never past five cells and always leaving 100 ps on the paths it launches.
 # Hold at the moved flops is repaired afterwards with the rest.
-proc useful_skew {margin} {
+# Cells are named from the prefix, so that a later round names its own.
+proc useful_skew {margin {prefix useful_skew}} {
   set block [ord::get_db_block]
   set step 21.0
   set groups {}
@@ -39,7 +40,7 @@ proc useful_skew {margin} {
     lassign $key net_name cells
     set net [$block findNet $net_name]
     for {set added 0} {$added < $cells} {incr added} {
-      set net [delay_loads $net $clocks useful_skew_${index}_$added]
+      set net [delay_loads $net $clocks ${prefix}_${index}_$added]
     }
     incr moved [llength $clocks]
     puts [format "SKEW %d flops on %s behind %d delay cells" [llength $clocks] $net_name $cells]

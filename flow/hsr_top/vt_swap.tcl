@@ -1,0 +1,97 @@
+source $::env(LEVEL_OPEN)
+source $::env(PROJECT_ROOT)/flow/common/report.tcl
+open_stage 10_eco.odb
+set ::clock_tree_built 1
+load_timing $::env(SDC)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set reports $build/reports
+define_process_corner -ext_model_index 0 X
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/10_eco.spef
+}
+report_worst_slack -max -digits 1
+report_tns -digits 1
+
+# THRESHOLD SWAP
+# After the ECO's route one drain column endpoint missed setup by 6.8 ps. A cell of another
+# threshold has the same footprint and pins, so the routed wires stay as they are and only the
+# setup paths that miss get faster cells.
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+# repair_timing's own threshold swap crashes here in the global router's callback (no route is
+# loaded), so the cells of each missing path are swapped by odb, the slowest threshold first.
+proc faster_master {master} {
+  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_R} {
+    if {[string match *$from $master]} {
+      return [[ord::get_db] findMaster [string range $master 0 end-[string length $from]]$to]
+    }
+  }
+  return NULL
+}
+for {set round 0} {$round < 4} {incr round} {
+  set path_ends [find_timing_paths -path_delay max -slack_max $::env(SWAP_SETUP_MARGIN) -group_path_count 100]
+  if {![llength $path_ends]} break
+  set round_swaps 0
+  foreach path_end $path_ends {
+    foreach pin [[$path_end path] pins] {
+      set cell [get_cells -of_objects $pin]
+      set inst [sta::sta_to_db_inst $cell]
+      if {[$inst isDoNotTouch] || [$inst isBlock]} continue
+      # The clock tree keeps its cells, so that its balance holds.
+      set clock_cell 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set clock_cell 1 }
+      }
+      if {$clock_cell} continue
+      set faster [faster_master [[$inst getMaster] getName]]
+      if {$faster eq "NULL" || $faster eq ""} continue
+      $inst swapMaster $faster
+      incr round_swaps
+    }
+  }
+  puts "SWAP round $round: [llength $path_ends] paths, $round_swaps cells"
+  if {!$round_swaps} break
+}
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    error "the swap added $name"
+  }
+  set before [dict get $masters $name]
+  set after [[$inst getMaster] getName]
+  if {$before eq $after} continue
+  if {[regsub {_ASAP7_75t_(L|R|SL)$} $before {} ] ne [regsub {_ASAP7_75t_(L|R|SL)$} $after {}]} {
+    error "$name changed from $before to $after, not only in threshold"
+  }
+  puts "SWAP $name $before -> $after"
+  incr swapped
+}
+if {[llength [$block getInsts]] != [dict size $masters]} {
+  error "the swap removed cells"
+}
+puts "SWAP $swapped cells"
+check_placement
+
+# OUTPUTS
+write_db $build/11_swap.odb
+write_def $build/11_swap.def
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build/11_swap.v
+file copy -force $build/10_eco.spef $build/11_swap.spef
+
+# REPORTS
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -violators
+with_output_to_variable worst {
+  report_vt_share
+  report_worst_paths 20
+}
+puts $worst
+set file [open $reports/11_swap_worst_paths.txt w]
+puts $file $worst
+close $file
