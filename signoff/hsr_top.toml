@@ -6,8 +6,8 @@ related_clocks = [["scan_clk0", "scan_clk1", "scan_clk2", "scan_clk3"]]
 
 [files]
 synth = "build/hsr_top/1_synth.v"
-odb = "build/hsr_top/11_swap.odb"
-gds = "build/hsr_top/11_swap.gds"
+odb = "build/hsr_top/11_vt.odb"
+gds = "build/hsr_top/11_vt.gds"
 
 [[macro]]
 name = "fakeram7_256x34"

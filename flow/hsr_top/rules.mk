@@ -4,7 +4,7 @@ TOP_SCRATCH   ?= build/flow_top
 TOP_STAMPS    := $(TOP_BUILD)/stamps
 TOP_CORES     := 6
 # The top's last stage, which sign-off and the own checks read
-TOP_FINAL     := 11_swap
+TOP_FINAL     := 11_vt
 ORFS_HOME     ?= /opt/orfs/flow
 TILE_VIEWS    ?= $(TOP_BUILD)/views
 TILE_VIEW_DB  ?= build/hsr_tile/$(TILE_FINAL).odb
@@ -135,7 +135,7 @@ top-cts: $(TOP_BUILD)/6_cts.odb
 top-grt: $(TOP_BUILD)/7_grt.odb
 top-route: $(TOP_BUILD)/8_route.odb
 top-final: $(TOP_BUILD)/9_final.odb
-top-eco: $(TOP_BUILD)/11_swap.odb
+top-eco: $(TOP_BUILD)/11_vt.odb
 top-gds: $(TOP_BUILD)/$(TOP_FINAL).gds
 
 $(TOP_STAMPS)/6_cts: $(TOP_BUILD)/5_place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/balance_clocks.tcl $(TOP_FLOW)/clock_edits.tcl $(TOP_FLOW)/useful_skew.tcl $(TOP_FLOW)/scan_in_delay.tcl flow/common/port_buffers.tcl $(TOP_LATE_INPUTS)
@@ -178,15 +178,15 @@ $(TOP_BUILD)/10_eco.odb $(TOP_BUILD)/10_eco.def $(TOP_BUILD)/10_eco.v $(TOP_BUIL
 	  openroad -no_splash -exit -threads $(TOP_ECO_CORES) -log $(TOP_BUILD)/logs/10_eco.log $(TOP_FLOW)/eco.tcl
 
 # Threshold swap on the routed ECO: faster cells of the same footprint where setup still misses.
-TOP_SWAP_SETUP_MARGIN ?= 5
-$(TOP_STAMPS)/11_swap: $(TOP_BUILD)/10_eco.odb $(TOP_BUILD)/10_eco.spef $(TOP_FLOW)/vt_swap.tcl $(TOP_LATE_INPUTS)
+TOP_SWAP_SETUP_MARGIN ?= 30
+$(TOP_STAMPS)/11_vt: $(TOP_BUILD)/10_eco.odb $(TOP_BUILD)/10_eco.spef $(TOP_FLOW)/vt_swap.tcl $(TOP_LATE_INPUTS)
 	$(call stamp,SWAP_SETUP_MARGIN=$(TOP_SWAP_SETUP_MARGIN))
 
-$(TOP_BUILD)/11_swap.odb $(TOP_BUILD)/11_swap.def $(TOP_BUILD)/11_swap.v $(TOP_BUILD)/11_swap.spef &: $(TOP_STAMPS)/11_swap
-	SWAP_SETUP_MARGIN=$(TOP_SWAP_SETUP_MARGIN) $(TOP_LATE_RUN) -log $(TOP_BUILD)/logs/11_swap.log $(TOP_FLOW)/vt_swap.tcl
+$(TOP_BUILD)/11_vt.odb $(TOP_BUILD)/11_vt.def $(TOP_BUILD)/11_vt.v $(TOP_BUILD)/11_vt.spef &: $(TOP_STAMPS)/11_vt
+	SWAP_SETUP_MARGIN=$(TOP_SWAP_SETUP_MARGIN) $(TOP_LATE_RUN) -log $(TOP_BUILD)/logs/11_vt.log $(TOP_FLOW)/vt_swap.tcl
 
 # The planes have no layout of their own in the kit, so their cells stay empty in the stream.
 # The stream is two commands, so the setting is exported to both.
-$(TOP_BUILD)/11_swap.gds: export GDS_ALLOW_EMPTY = fakeram7_256x34
-$(TOP_BUILD)/11_swap.gds: $(TOP_STAMPS)/11_swap $(TILE_BUILD)/$(TILE_FINAL).gds | $(TOP_BUILD)/11_swap.def
+$(TOP_BUILD)/11_vt.gds: export GDS_ALLOW_EMPTY = fakeram7_256x34
+$(TOP_BUILD)/11_vt.gds: $(TOP_STAMPS)/11_vt $(TILE_BUILD)/$(TILE_FINAL).gds | $(TOP_BUILD)/11_vt.def
 	$(call stream,hsr_top,$(KIT)/lef/fakeram7_256x34.lef $(abspath $(TILE_VIEWS))/hsr_tile.lef,$(abspath $(TILE_BUILD))/$(TILE_FINAL).gds)

@@ -16,7 +16,10 @@ report_tns -digits 1
 # THRESHOLD SWAP
 # After the ECO's route one drain column endpoint missed setup by 6.8 ps. A cell of another
 # threshold has the same footprint and pins, so the routed wires stay as they are and only the
-# setup paths that miss get faster cells.
+# paths short of the margin get faster cells. Hold cells keep theirs. The margin is 30 ps:
+# sign-off, one corner a session, read the disp_ready port path 20 ps slower than this
+# two-corner session did (-14.0 ps against +6.5 ps), since the port budgets count from the
+# register nearest the mean at every loaded corner.
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -39,7 +42,7 @@ for {set round 0} {$round < 4} {incr round} {
     foreach pin [[$path_end path] pins] {
       set cell [get_cells -of_objects $pin]
       set inst [sta::sta_to_db_inst $cell]
-      if {[$inst isDoNotTouch] || [$inst isBlock]} continue
+      if {[$inst isDoNotTouch] || [$inst isBlock] || [string match HB* [[$inst getMaster] getName]]} continue
       # The clock tree keeps its cells, so that its balance holds.
       set clock_cell 0
       foreach iterm [$inst getITerms] {
@@ -74,13 +77,17 @@ if {[llength [$block getInsts]] != [dict size $masters]} {
   error "the swap removed cells"
 }
 puts "SWAP $swapped cells"
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+if {$hold < 0} {
+  error "the swap left hold at $hold ps"
+}
 check_placement
 
 # OUTPUTS
-write_db $build/11_swap.odb
-write_def $build/11_swap.def
-write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build/11_swap.v
-file copy -force $build/10_eco.spef $build/11_swap.spef
+write_db $build/11_vt.odb
+write_def $build/11_vt.def
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build/11_vt.v
+file copy -force $build/10_eco.spef $build/11_vt.spef
 
 # REPORTS
 report_worst_slack -max -digits 1
@@ -92,6 +99,6 @@ with_output_to_variable worst {
   report_worst_paths 20
 }
 puts $worst
-set file [open $reports/11_swap_worst_paths.txt w]
+set file [open $reports/11_vt_worst_paths.txt w]
 puts $file $worst
 close $file
