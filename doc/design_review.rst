@@ -326,8 +326,9 @@ Results so far
 --------------
 
 Figures from the databases rebuilt in the latest pass, from synthesis to GDS
-at both levels (runs/hsr_tile_rebuild.rst, runs/hsr_top_signoff.rst). Top
-figures rest on the tile's views and the typical-only SRAM model, so they
+at both levels, and from the ECO stages on the routed top
+(runs/hsr_tile_rebuild.rst, runs/hsr_top_signoff.rst, runs/hsr_top_eco.rst).
+Top figures rest on the tile's views and the typical-only SRAM model, so they
 are estimates.
 
 .. list-table::
@@ -339,10 +340,10 @@ are estimates.
      - result
    * - R6
      - Top sign-off, hold at FF in shift and capture
-     - Passes in every mode and corner, with a 15 ps hold margin in the top's
-       repair (the last pass missed by 4.9 ps on ``reg_wdata``). Flat timing
-       still reads -12.6 ps in capture on ``reg_req`` into ``u_regs``, which
-       the top alone reads at +8.4 ps.
+     - Passes in every mode and corner after the ECO, worst +4.7 ps at FF.
+       The flat capture-mode misses on ``reg_req`` and ``scan_en`` into
+       ``u_regs`` came from the flat session's port reference; with the
+       top's own registers as reference, as in sign-off, they pass.
    * - R9
      - Top sign-off, shift setup at SS
      - Passes in shift at SS, TT and FF, with the four copies 625 ps apart.
@@ -353,17 +354,19 @@ are estimates.
        input. Detailed route ended with no violation.
    * - R11
      - Flat timing (make flat-timing); physical report
-     - Flat hold at FF in func -0.2 ps, inside tile 4 on a scan path (the
-       tile alone +2.0 ps); no spine or drain path misses hold. Tiles 0 and
-       1 are clocked about 110 ps ahead of the other six (their flops
-       -112 ps from the clk mean at SS). Flat setup at SS is -88.3 ps on the
-       drain column from tile 3, as the top's own -76.6 ps.
+     - Flat hold at FF in func and capture -0.2 ps, inside tile 4 on a scan
+       path (the tile alone +2.0 ps); no spine or drain path misses hold.
+       Tiles 0 and 1 are clocked about 110 ps ahead of the other six (their
+       flops -112 ps from the clk mean at SS). Flat setup at SS is -0.7 ps
+       on the spine's ``tile_rst`` into tile 3; the drain column passes.
    * - R12
      - Top sign-off IR
-     - VDD 2.214% against the top's 2.1% share, at the plane
-       ``u_plane_bank1_view1``; VSS passes. The first pass read 3.25% and
-       2.69%: rows under the tiles' south edges had no strap vias, and M5,
-       M6 and M7 now run at half their former pitch. Fails by 0.11 points.
+     - VDD 1.907% and VSS 1.365% against the top's 2.1% share, worst at the
+       planes ``u_plane_bank1_view1`` and ``u_plane_bank1_view0``. The
+       first pass read 3.25% and 2.69%, the second 2.36% on VDD: rows under
+       the tiles' south edges had no strap vias, M5, M6 and M7 now run at
+       half their former pitch, and the ECO doubled the M8 straps over the
+       strip and the M9 straps over the die.
    * - R13
      - Final tile, make physical-report
      - 87.9 x 123.1 um, aspect 1.400; 65.6% of the core in cells (66.1%

@@ -246,3 +246,12 @@ fakeram7_256x34 model, so they are estimates.
      - 0 router violations
      - not kept
      - Routed top: sign-off and own checks (hsr_top_signoff.rst)
+   * - top, ECO stages 10_eco and 11_vt on the last pass's routed top
+     - GDS, full sign-off PASS
+     - +9.6
+     - 0
+     - +4.7
+     - 0
+     - 0 router violations
+     - not kept
+     - Top ECO on the routed database (hsr_top_eco.rst)

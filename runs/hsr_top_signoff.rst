@@ -54,9 +54,11 @@ came after that tile run had passed. The misses::
 
     slack       setup/func/SS  -76.6 ps  g_tile[3].u_tile/drain_data[41] to u_drain/drain_word[41]; 30 endpoints, -0.608 ns
     electrical  slew (SS)      9 pins over; u_drain/u_west_column/place9234/A 0.353 ns (at most 0.32)
-    ir          drop/VDD       2.214% (at most 2.1), at u_drain/u_plane_bank1_view1/u_ram (188.4, 25.3)
+    ir          drop/VDD       2.3607% (at most 2.1), at u_drain/u_plane_bank1_view1/u_ram (188.4, 25.3)
 
-Hold passes in every mode and corner; VSS drop passes.
+Hold passes in every mode and corner; VSS drop passes. This record and the
+pending list first gave the VDD drop as 2.214%, a figure from an earlier run;
+the recorded run's report and the summary read 2.3607% (16.5 mV).
 
 Own checks on the same databases
 --------------------------------
@@ -98,5 +100,5 @@ What is left
   the column together.
 * The west column's repeaters: nine inputs over the slew limit by up to
   33 ps; an ECO of upsized drivers on the routed database is the next step.
-* IR: 0.11 points over at the south-east plane; the M8 straps over the strip
+* IR: 0.26 points over at the south-east plane; the M8 straps over the strip
   are at 1.6 um of the 2.0 um allowed.

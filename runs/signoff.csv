@@ -13,16 +13,16 @@ hsr_tile,synth_cells,43135
 hsr_tile,timed_endpoints,47612
 hsr_tile,wire_length_um,238354
 hsr_top,bench_pixel_views_per_kcycle,1976
-hsr_top,cell_area_um2,4130.28
+hsr_top,cell_area_um2,4148.61
 hsr_top,core_area_um2,114045
 hsr_top,die_area_um2,115705
 hsr_top,excepted_endpoints,2079
 hsr_top,exceptions,17
-hsr_top,hold_slack_ns,0.009771
+hsr_top,hold_slack_ns,0.004652
 hsr_top,max_delays_ns,3.3889
 hsr_top,period_ns,0.8889
-hsr_top,power_mw,177.303
-hsr_top,setup_slack_ns,-0.076568
+hsr_top,power_mw,177.667
+hsr_top,setup_slack_ns,0.009608
 hsr_top,synth_cells,19573
 hsr_top,timed_endpoints,34543
-hsr_top,wire_length_um,454181
+hsr_top,wire_length_um,454300
