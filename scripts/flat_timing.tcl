@@ -98,10 +98,10 @@ if {$design eq "hsr_top"} {
   set source [open $sdc]
   set text [read $source]
   close $source
-  set helpers "source /opt/signoff/sdc.tcl\n"
-  if {[string first $helpers $text] < 0} { stop "[file tail $sdc] does not source the sign-off's SDC helpers" }
+  set library_line "source /opt/signoff/sdc.tcl\n"
+  if {[string first $library_line $text] < 0} { stop "[file tail $sdc] does not source the sign-off's SDC procedures" }
   set ::top_blocks [lmap tile $tiles { get_full_name $tile }]
-  set text [string map [list $helpers "${helpers}source $root/scripts/top_port_reference.tcl\n"] $text]
+  set text [string map [list $library_line "${library_line}source $root/scripts/top_port_reference.tcl\n"] $text]
   set sdc $output/${view}_${mode}_$corner.sdc
   set sink [open $sdc w]
   puts -nonewline $sink $text

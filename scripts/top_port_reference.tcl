@@ -3,7 +3,7 @@
 # from the mean clock arrival at the top's own registers. Read flat, the tiles' registers would
 # join that mean, and a scan clock copy that reaches only tiles would get a reference pin that it
 # has no register for at the top. The flat and top sessions source this after the sign-off's SDC
-# helpers, so that the top's ports keep the top's reference. ::top_blocks lists the instance
+# procedures, so that the top's ports keep the top's reference. ::top_blocks lists the instance
 # paths whose registers are left out.
 proc at_mean_arrival {clock} {
   lassign [::clock_arrival::measure $clock] name pins means

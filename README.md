@@ -28,7 +28,7 @@ flow/hsr_top/port_net_names.tcl of commit `ff54fb4`; its ECO stages 10_eco
 and 11_vt then ran on that database with the scripts of commit `c752288`
 (runs/hsr_top_eco.rst). A clean `make signoff` at this commit builds the
 top with the renaming rule in its port buffer step, so its nets are named
-as in the signed-off database from the start. The clock tree stage's helper
+as in the signed-off database from the start. The clock tree stage's procedure
 for delay cells moved to its own file in `0507ef8`, without a change in
 function. Tile figures come from `signoff run signoff/hsr_tile.toml
 --record` on build/hsr_tile/10_eco (runs/hsr_tile_rebuild.rst). Top figures
