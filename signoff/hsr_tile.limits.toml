@@ -24,3 +24,8 @@ uncertainty_ns = [0.008, 0.075]
 [[goal]]
 figure = "bench_token_latency_cycles"
 max = 12
+
+# Outline at RTL freeze: the tile at 60% utilization, 1.4 times as tall as wide
+[[goal]]
+figure = "die_area_um2"
+max = 12400

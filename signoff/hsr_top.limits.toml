@@ -62,3 +62,8 @@ output_ns = [0.0, 1.0]
 [[goal]]
 figure = "bench_pixel_views_per_kcycle"
 min = 1931
+
+# Outline at RTL freeze: two columns of four tiles at 60% utilization, channels of at most 10 um, south strip
+[[goal]]
+figure = "die_area_um2"
+max = 131000
