@@ -90,7 +90,7 @@ tile-route: $(TILE_BUILD)/8_route.odb
 tile-final: $(TILE_BUILD)/9_final.odb
 tile-gds: $(TILE_BUILD)/$(TILE_FINAL).gds
 
-$(TILE_STAMPS)/6_cts: $(TILE_BUILD)/5_place.odb $(TILE_FLOW)/cts.tcl $(TILE_LATE_INPUTS)
+$(TILE_STAMPS)/6_cts: $(TILE_BUILD)/5_place.odb $(TILE_FLOW)/cts.tcl flow/common/scan.tcl $(TILE_LATE_INPUTS)
 	$(call stamp)
 
 $(TILE_BUILD)/6_cts.odb: $(TILE_STAMPS)/6_cts

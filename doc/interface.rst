@@ -528,8 +528,11 @@ registered at the end of cycle ``T``.
   The next snapshot's token must come after the last cycle of that drain.
 
 From the cycle after ``rst`` is first high until ``rst`` falls, the tile
-ignores beats and drain starts and holds ``token`` and ``drain_valid`` low.
-A reset abandons a drain in progress, which does not resume. The top holds
+ignores beats and drain starts and holds ``token`` low. It holds
+``drain_valid`` and ``drain_data`` low from the second cycle after ``rst`` is
+first high until ``rst`` falls, because ``rst`` is kept out of the drain
+output's select (a drain in progress may show one more pixel in the first
+cycle). A reset abandons a drain in progress, which does not resume. The top holds
 ``rst`` for at least 16 cycles. A drain start during a drain, or a second
 drain of one snapshot, is not allowed. The depth, tag and drain buffers have no
 reset, so the first primitive after reset must carry the first flag and the

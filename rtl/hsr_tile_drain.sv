@@ -107,7 +107,11 @@ module hsr_tile_drain
 
   assign view0_index = {1'b0, pixel[4:0]};
   assign view1_index = {1'b1, pixel[4:0]};
-  assign shown = active & (pixel[7:5] == tile_number) & ~rst;
+  // The reset stays out of this select. Flat timing of the routed top (make flat-timing) missed
+  // setup by 0.7 ps from the spine's tile_rst through it into drain_data, since the tile asked
+  // 336.7 ps of setup on its rst pin. active is cleared at the first reset edge, so the output
+  // registers are cleared at the second, well within the reset's minimum length.
+  assign shown = active & (pixel[7:5] == tile_number);
   assign word = {
     buffer_cov[view1_index],
     buffer_tag[view1_index],

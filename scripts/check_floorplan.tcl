@@ -21,8 +21,9 @@ if {abs($aspect / $::env(TILE_ASPECT) - 1) > 0.01} {
 }
 
 # UTILIZATION
-# The scan-swapped cells alone must fill the core as the outline was sized, and with taps and
-# placement repair they may add at most five points before the clock tree.
+# The scan-swapped cells alone must fill the core as the outline was sized: the target
+# utilization less the growth that the clock tree and repair will add (TILE_GROWTH), within
+# three points below and five above with taps and placement repair.
 set cell_area 0.0
 set tap_area 0.0
 foreach inst [$block getInsts] {
@@ -37,7 +38,7 @@ foreach inst [$block getInsts] {
 set core_area [expr {[$core dx] * [$core dy] / $micron / $micron}]
 set cells_only [expr {$cell_area / $core_area}]
 set placed [expr {($cell_area + $tap_area) / $core_area}]
-set target $::env(TILE_UTILIZATION)
+set target [expr {$::env(TILE_UTILIZATION) / $::env(TILE_GROWTH)}]
 if {$cells_only < $target - 0.03 || $placed > $target + 0.05} {
   fail [format "utilization %.1f%% of cells, %.1f%% with taps, against %.0f%%" \
     [expr {100 * $cells_only}] [expr {100 * $placed}] [expr {100 * $target}]]

@@ -93,3 +93,123 @@ proc remove_dead_drivers {net} {
     set net $next
   }
 }
+
+# CHAINS IN CLOCK-LEAF ORDER
+# After the clock tree, a hop from one flop's QN to the next one's SI between two clock leaves
+# carries their skew, and hold repair then buffers it: in the tile of commit 48f06c7, 2,776 of
+# the 3,724 hold buffers (about 290 um2, 4.7% of the placed cells) drove an SI pin. Each chain
+# keeps its flops and ports, and is walked again leaf by leaf: the leaves in the order of their
+# flops' mean position in the chain as stitched by location, and each leaf's flops in that order.
+# Returns the number of hops that still cross from one leaf to another, chain by chain.
+
+# The SI pin that a net reaches, directly or through buffers, or "" at the chain's end.
+proc chain_next_si {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master]} {
+        if {[[$iterm getMTerm] getName] eq "SI"} { lappend found $iterm }
+      } elseif {[regexp {^(BUF|HB)} $master]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+        }
+      }
+    }
+  }
+  if {[llength $found] > 1} { error "net [$net getName] reaches [llength $found] SI pins" }
+  return [lindex $found 0]
+}
+
+proc chain_flops {chain} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set flops {}
+  while {[set si [chain_next_si $net]] ne ""} {
+    set inst [$si getInst]
+    lappend flops $inst
+    set net [[$inst findITerm QN] getNet]
+    if {[llength $flops] > 100000} { error "chain $chain does not end" }
+  }
+  return $flops
+}
+
+proc restitch_by_leaf {count} {
+  set block [ord::get_db_block]
+  set crossings {}
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set flops [chain_flops $chain]
+    if {![llength $flops]} { error "chain $chain has no flops" }
+    # Leaves by the mean index of their flops
+    set members [dict create]
+    set index 0
+    foreach inst $flops {
+      dict lappend members [[[$inst findITerm CLK] getNet] getName] [list $index $inst]
+      incr index
+    }
+    set leaves {}
+    dict for {leaf list} $members {
+      set sum 0
+      foreach item $list { incr sum [lindex $item 0] }
+      lappend leaves [list $leaf [expr {double($sum) / [llength $list]}]]
+    }
+    set ordered {}
+    foreach leaf [lsort -real -index 1 $leaves] {
+      foreach item [lsort -integer -index 0 [dict get $members [lindex $leaf 0]]] {
+        lappend ordered [lindex $item 1]
+      }
+    }
+    if {[llength $ordered] != [llength $flops]} { error "chain $chain lost flops" }
+
+    # Stitch again: each SI straight from the previous QN, the scan output from the last QN.
+    set out [$block findBTerm "scan_out\[$chain\]"]
+    set old_out [$out getNet]
+    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set touched {}
+    foreach inst $ordered {
+      set si [$inst findITerm SI]
+      lappend touched [$si getNet]
+      $si disconnect
+      $si connect $previous
+      set previous [[$inst findITerm QN] getNet]
+    }
+    if {$old_out ne $previous} {
+      $out disconnect
+      $out connect $previous
+      lappend touched $old_out
+    }
+    # Buffers left without a load on the old scan nets go.
+    foreach net [lsort -unique $touched] { remove_unloaded_buffers $net }
+    set hops 0
+    set last ""
+    foreach inst $ordered {
+      set leaf [[$inst findITerm CLK] getNet]
+      if {$last ne "" && $leaf ne $last} { incr hops }
+      set last $leaf
+    }
+    lappend crossings $hops
+  }
+  return $crossings
+}
+
+# Buffers that drive a net with no load and no port, back to their own input nets.
+proc remove_unloaded_buffers {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} return
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} return
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} return
+  set input "NULL"
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal]} { set input [$iterm getNet] }
+  }
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  remove_unloaded_buffers $input
+}

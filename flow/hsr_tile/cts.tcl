@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/../common/open.tcl
 source $::env(FLOW_DIR)/../common/report.tcl
+source $::env(FLOW_DIR)/../common/scan.tcl
 open_stage 5_place.odb
 load_timing $::env(SDC)
 
@@ -12,6 +13,12 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L}
 estimate_parasitics -placement
 detailed_placement
+
+# SCAN CHAINS IN CLOCK-LEAF ORDER
+# The chains were stitched by location before the tree; now that each flop has its leaf, they
+# are walked leaf by leaf, so that few scan hops carry skew into hold repair.
+set crossings [restitch_by_leaf $::env(SCAN_CHAINS)]
+puts "SCAN chains stitched again by clock leaf: [join $crossings {, }] hops between leaves"
 
 # CONSTRAINTS AFTER THE TREE
 # The port budgets count from the mean clock arrival, so the SDC is read again now that the
@@ -27,10 +34,9 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -d
 write_db $build/6_cts_tree.odb
 
 # REPAIR
-# Hold is repaired with 5 ps beyond the uncertainty, because hold inside a tile reads a few ps
-# worse in flat timing than at the tile's own level.
+# Hold is repaired with HOLD_MARGIN beyond the uncertainty (config.mk gives its reason).
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap
-repair_timing -hold -hold_margin 5 -setup_margin 0
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0
 detailed_placement
 optimize_mirroring
 check_placement -verbose

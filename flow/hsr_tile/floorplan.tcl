@@ -19,17 +19,19 @@ foreach inst [$block getInsts] {
 }
 
 set utilization $::env(TILE_UTILIZATION)
+set growth $::env(TILE_GROWTH)
 set aspect $::env(TILE_ASPECT)
 set margin $::env(TILE_CORE_MARGIN)
 set site_width 0.054
 set row_height 0.27
-set core_width [expr {sqrt($cell_area / $utilization / $aspect)}]
+# The core holds the cells as they will be after the tree and repair at the target utilization.
+set core_width [expr {sqrt($cell_area * $growth / $utilization / $aspect)}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $margin}]
 set core_height [expr {ceil(($aspect * $die_width - 2 * $margin) / $row_height) * $row_height}]
 set die_height [expr {$core_height + 2 * $margin}]
-puts [format "OUTLINE cells %.1f um2 (%d flops as SDFH), core %.3f x %.3f um, die %.3f x %.3f um" \
-  $cell_area $flops $core_width $core_height $die_width $die_height]
+puts [format "OUTLINE cells %.1f um2 (%d flops as SDFH), growth %.3f, core %.3f x %.3f um, die %.3f x %.3f um" \
+  $cell_area $flops $growth $core_width $core_height $die_width $die_height]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
