@@ -177,11 +177,19 @@ proc restitch_by_leaf {count} {
       $si connect $previous
       set previous [[$inst findITerm QN] getNet]
     }
-    if {$old_out ne $previous} {
-      $out disconnect
-      $out connect $previous
-      lappend touched $old_out
-    }
+    # The last flop's QN also drives logic, so the port gets a buffer of its own. Left on that
+    # net, the port buffer that global route adds is kept from repair, and repair_design then
+    # stopped on the net (RSZ-3006).
+    set name scan_out_drive_$chain
+    set drive [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+    set port_net [odb::dbNet_create $block ${name}_out]
+    [$drive findITerm A] connect $previous
+    [$drive findITerm Y] connect $port_net
+    $drive setLocation {*}[[lindex $ordered end] getLocation]
+    $drive setPlacementStatus PLACED
+    $out disconnect
+    $out connect $port_net
+    lappend touched $old_out
     # Buffers left without a load on the old scan nets go.
     foreach net [lsort -unique $touched] { remove_unloaded_buffers $net }
     set hops 0

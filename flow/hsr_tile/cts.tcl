@@ -19,6 +19,7 @@ detailed_placement
 # are walked leaf by leaf, so that few scan hops carry skew into hold repair.
 set crossings [restitch_by_leaf $::env(SCAN_CHAINS)]
 puts "SCAN chains stitched again by clock leaf: [join $crossings {, }] hops between leaves"
+global_connect
 
 # CONSTRAINTS AFTER THE TREE
 # The port budgets count from the mean clock arrival, so the SDC is read again now that the
