@@ -172,6 +172,7 @@ module hsr_tile_tb;
   int          snapshot_cycle = 0;
   logic [69:0] drain_words [32];
   bit          drain_active = 1'b0;
+  bit          drain_tail = 1'b0;  // first cycle after rst rises
   int          drain_start = 0;
 
   int          token_due [$];
@@ -198,6 +199,8 @@ module hsr_tile_tb;
   longint valid_words = 0;
   int     resets_done = 0;
   int     drains_cut = 0;
+  int     tail_pixels = 0;
+  int     tail_pixels_shown = 0;
   int     tokens_dropped = 0;
   int     beats_after_reset = 0;
 
@@ -255,6 +258,18 @@ module hsr_tile_tb;
       end
     end
 
+    // In the first cycle of a reset the tile may still show the drain's scheduled pixel, because
+    // rst stays out of the drain output's select, or it may clear the bus. Any other value fails.
+    if (drain_tail && expected_valid) begin
+      tail_pixels++;
+      if (drain_valid === 1'b0 && drain_data === '0) begin
+        expected_valid = 1'b0;
+        expected_data = '0;
+      end else begin
+        tail_pixels_shown++;
+      end
+    end
+
     if (checking) begin
       if (token !== expected_token) begin
         if (expected_token) begin
@@ -291,6 +306,13 @@ module hsr_tile_tb;
     if (drain_active && pixel == DRAIN_PIXELS - 1) begin
       drain_active = 1'b0;
       drains_done++;
+    end
+    if (drain_tail) begin
+      if (drain_active) begin
+        drains_cut++;
+      end
+      drain_active = 1'b0;
+      drain_tail = 1'b0;
     end
   endtask
 
@@ -402,13 +424,15 @@ module hsr_tile_tb;
 
   task automatic model_inputs(bit reset_in, bit valid_in, logic [292:0] data_in);
     if (reset_in) begin
-      if (drain_active) begin
-        drains_cut++;
+      // A drain in progress runs one more cycle
+      if (drain_active && reset_run == 0) begin
+        drain_tail = 1'b1;
+      end else begin
+        drain_active = 1'b0;
       end
       tokens_dropped += token_due.size();
       token_due.delete();
       token_origin.delete();
-      drain_active = 1'b0;
       snapshot_valid = 1'b0;
       beat0_pending = 1'b0;
       return;
@@ -1056,7 +1080,7 @@ module hsr_tile_tb;
 
     flush();
 
-    if (drains_cut == 0 || tokens_dropped == 0 || beats_after_reset < resets_done) begin
+    if (drains_cut == 0 || tail_pixels == 0 || tokens_dropped == 0 || beats_after_reset < resets_done) begin
       fail("stimulus missed a reset case");
     end
   endtask
@@ -1100,6 +1124,8 @@ module hsr_tile_tb;
              covered_views, passed_views, clamped_low, clamped_high);
     $display("resets %0d, beat 0 in the first cycle after %0d, drains cut %0d, tokens dropped %0d",
              resets_done, beats_after_reset, drains_cut, tokens_dropped);
+    $display("drain pixels due in a reset's first cycle %0d, shown %0d",
+             tail_pixels, tail_pixels_shown);
     if (drains_done == 0 || pixels_checked == 0 || primitives_done == 0 || valid_words == 0) begin
       fail("nothing was checked");
     end
