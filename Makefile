@@ -204,7 +204,7 @@ REPORT_LEVELS := hsr_tile:$(TILE_FINAL) hsr_top:$(TOP_FINAL)
 physical-report: $(TILE_BUILD)/$(TILE_FINAL).odb $(TOP_BUILD)/$(TOP_FINAL).odb
 	mkdir -p build/physical_report
 	status=0; for final in $(REPORT_LEVELS); do level=$${final%%:*}; stage=$${final##*:}; \
-	  for mode in func capture; do for corner in ss ff; do \
+	  for mode in func shift capture; do for corner in ss ff; do \
 	  REPORT_DB=$(abspath build)/$$level/$$stage.odb REPORT_SPEF=$(abspath build)/$$level/$$stage.spef \
 	  REPORT_SDC=$(abspath constraints/$${level}_$$mode.sdc) REPORT_CORNER=$$corner \
 	  openroad -no_splash -exit -threads 2 -log build/physical_report/$${level}_$${mode}_$$corner.log \
@@ -228,6 +228,15 @@ shift-ir: $(TILE_BUILD)/$(TILE_FINAL).odb $(TOP_BUILD)/$(TOP_FINAL).odb
 	  grep '^SHIFT_IR' build/shift_ir/$$level.log; \
 	done; exit $$status
 
+# IR MAPS
+# Drawn from sign-off's own node voltages and the shift script's, into runs/. The rule does not
+# depend on shift-ir, so that the maps are drawn when the shift check fails as well.
+.PHONY: ir-maps
+ir-maps: $(TILE_BUILD)/$(TILE_FINAL).def $(TOP_BUILD)/$(TOP_FINAL).def
+	python3 scripts/ir_map.py --signoff build/signoff --shift build/shift_ir \
+	  --def hsr_tile=$(TILE_BUILD)/$(TILE_FINAL).def --def hsr_top=$(TOP_BUILD)/$(TOP_FINAL).def \
+	  --ram-lef $(KIT)/lef/fakeram7_256x34.lef --out runs
+
 # SIGN-OFF
 # Both levels from the checkout to GDS, the command on each, then the project's own checks. A
 # failing check does not stop the rest; make's status reports it.
@@ -242,7 +251,7 @@ signoff-top: signoff-tile $(TOP_BUILD)/$(TOP_FINAL).gds
 	signoff run signoff/hsr_top.toml -j 4
 
 own-checks: signoff-top
-	$(MAKE) -k reset-sim scan-sim physical-report flat-timing shift-ir
+	$(MAKE) -k reset-sim scan-sim physical-report flat-timing shift-ir ir-maps
 
 
 # SCAN CHAINS
@@ -253,10 +262,22 @@ TOP_SCAN_STAGE ?= $(TOP_FINAL)
 .PHONY: scan-chains scan-sim
 scan-chains: $(TILE_BUILD)/$(TILE_SCAN_STAGE).odb $(TOP_BUILD)/$(TOP_SCAN_STAGE).odb
 	SCAN_DB=$(TILE_BUILD)/$(TILE_SCAN_STAGE).odb SCAN_NETLIST=build/scan_sim/hsr_tile.v \
+	  SCAN_DESCRIPTION=build/handoff/hsr_tile/hsr_tile_scan_chains.txt \
 	  openroad -no_splash -exit -threads 2 scripts/scan_chains.tcl
 	SCAN_DB=$(TOP_BUILD)/$(TOP_SCAN_STAGE).odb SCAN_NETLIST=build/scan_sim/hsr_top.v \
+	  SCAN_DESCRIPTION=build/handoff/hsr_top/hsr_top_scan_chains.txt \
 	  openroad -no_splash -exit -threads 2 scripts/scan_chains.tcl
 
 scan-sim: scan-chains
 	python3 scripts/scan_shift_sim.py build/scan_sim/hsr_tile.v
 	python3 scripts/scan_shift_sim.py build/scan_sim/hsr_top.v --tile-netlist build/scan_sim/hsr_tile.v
+
+# HAND-OFF
+# Views of each level's final stage with the sign-off run's parasitics, each read back once, in
+# build/handoff/LEVEL with a manifest. handoff-read checks an existing folder again.
+.PHONY: handoff handoff-read
+handoff: scan-chains $(TILE_BUILD)/$(TILE_FINAL).gds $(TOP_BUILD)/$(TOP_FINAL).gds
+	PYTHON_EXE=$(PYTHON_EXE) python3 scripts/handoff.py --level hsr_tile:$(TILE_FINAL) --level hsr_top:$(TOP_FINAL)
+
+handoff-read:
+	PYTHON_EXE=$(PYTHON_EXE) python3 scripts/handoff.py --read-back --level hsr_tile:$(TILE_FINAL) --level hsr_top:$(TOP_FINAL)

@@ -410,6 +410,12 @@ if {$level eq "hsr_top" && $::clock_tree_built} {
     dict for {name figures} $clock_means {
       if {$main eq "" || [lindex $figures 1] > [lindex [dict get $clock_means $main] 1]} { set main $name }
     }
+    # In func every tile's flops must come within 25 ps of the top's flops, about one BUFx12 step
+    # of the balance at SS. The balance delays the functional clock alone, so in shift and
+    # capture, where each copy enters at its own port, the offsets are reported only.
+    set window 25.0
+    set staggered [expr {![string match *_func.sdc $sdc]}]
+    set offsets {}
     foreach pin [get_pins -of_objects [get_cells -filter "ref_name == hsr_tile" *] -filter "lib_pin_name == clk"] {
       set clocks [get_property $pin clocks]
       if {![llength $clocks] || $main eq ""} {
@@ -423,7 +429,19 @@ if {$level eq "hsr_top" && $::clock_tree_built} {
         continue
       }
       set offset [expr {$arrival + $insertion - [lindex [dict get $clock_means $main] 0]}]
-      row "tile [get_full_name $pin]" "[ps $arrival] ps on $name, flops [ps $offset] ps from the $main mean" "" report
+      if {$staggered} {
+        row "tile [get_full_name $pin]" "[ps $arrival] ps on $name, flops [ps $offset] ps from the $main mean" "" report
+        continue
+      }
+      lappend offsets $offset
+      set result [expr {abs($offset) <= $window ? "pass" : "FAIL"}]
+      if {$result ne "pass"} { fail "[get_full_name $pin]: tile flops [ps $offset] ps from the $main mean" }
+      row "tile [get_full_name $pin]" "[ps $arrival] ps on $name, flops [ps $offset] ps from the $main mean" \
+        "+-[ps $window] ps" $result
+    }
+    if {[llength $offsets]} {
+      set spread [expr {[tcl::mathfunc::max {*}$offsets] - [tcl::mathfunc::min {*}$offsets]}]
+      row "tile spread" "[ps $spread] ps between the eight tiles' flops" "" report
     }
   }
 }

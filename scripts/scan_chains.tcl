@@ -309,6 +309,7 @@ foreach index $scan_inputs {
   set clocks {}
   set parity 0
   set scan_out ""
+  set passes {}
   while {$net ne "NULL"} {
     set links [next_links $net]
     if {[llength $links] != 1} {
@@ -341,6 +342,7 @@ foreach index $scan_inputs {
         break
       }
       set tile_chain [dict get $tile_chains $tile_index]
+      lappend passes [list $tile $tile_index [expr {[llength $order] + 1}] [llength [dict get $tile_chain flops]]]
       foreach flop [dict get $tile_chain flops] {
         lappend order "$tile/$flop"
       }
@@ -360,7 +362,8 @@ foreach index $scan_inputs {
   if {$scan_out ne "scan_out\[$index\]"} {
     problem "chain $index: scan_in\[$index\] reaches $scan_out"
   }
-  dict set chains $index [dict create scan_out $scan_out order $order clocks [lsort -unique $clocks] inversion $parity]
+  dict set chains $index [dict create scan_out $scan_out order $order clocks [lsort -unique $clocks] inversion $parity \
+    passes $passes]
 }
 
 set unchained 0
@@ -504,6 +507,11 @@ if {[info exists ::env(SCAN_NETLIST)]} {
   file mkdir [file dirname $::env(SCAN_NETLIST)]
   write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(SCAN_NETLIST)
   puts "SCAN netlist written to $::env(SCAN_NETLIST)"
+}
+
+# HAND-OFF DESCRIPTION
+if {[info exists ::env(SCAN_DESCRIPTION)]} {
+  source $root/scripts/scan_description.tcl
 }
 if {[llength $problems]} {
   puts "SCAN FAIL: [llength $problems] problems"

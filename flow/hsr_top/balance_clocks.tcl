@@ -16,7 +16,23 @@ foreach inst [$block getInsts] {
 if {[llength $delay_buffers]} {
   remove_buffers {*}$delay_buffers
 }
-puts "BALANCE removed [llength $delay_buffers] delay buffers of the tree builder"
+# remove_buffers leaves those inside a clock mux or gate's hierarchy, so they are taken out by odb.
+set bypassed 0
+foreach inst [$block getInsts] {
+  if {![string match *delaybuf_* [$inst getName]]} continue
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  incr bypassed
+}
+puts "BALANCE removed [llength $delay_buffers] delay buffers of the tree builder, $bypassed of them by odb"
 
 proc tile_insertion {view} {
   set source [open $view]
@@ -125,6 +141,89 @@ proc flop_clock_pins {clock} {
   return $pins
 }
 
+# TILE PAIRS
+# The four tile clock muxes stand at the channel's foot and each drives one column's pair of
+# tiles, so the upper pairs' clk pins lie 250 um further up the channel: tiles 0 and 1 were
+# clocked 110 ps ahead of the rest in the last run. Each early pair's mux gets delay on its clk
+# input until its pins arrive with the latest pair's, in BUFx12 steps and BUFx4 for the rest.
+# The delay stays ahead of the mux, on the functional clock only: after it, the shift clocks of
+# tiles 4 and 5 would move 100 ps later too, and their scan inputs, timed from the ideal edge of
+# a copy that clocks no top register, then needed more hold cells than setup left room for.
+# The window that the pins must meet is checked in make physical-report.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+# The first driver above a net that is not a buffer, and the net it drives
+proc source_above {net} {
+  while {[set inst [driver_of $net]] ne "" && [string match BUF* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm A] getNet]
+  }
+  return [list $inst $net]
+}
+
+proc pins_mean {pins} {
+  estimate_parasitics -placement
+  return [mean_arrival $pins]
+}
+
+# Delays one load of a net until the pins arrive within a fraction of a step of the target. Each
+# buffer goes in next to the driver, ahead of those already added.
+proc delay_until {net loads pins target name} {
+  set added 0
+  foreach {master threshold most} {BUFx12_ASAP7_75t_L 18 20 BUFx4_ASAP7_75t_L 7 3} {
+    set count 0
+    while {$target - [pins_mean $pins] >= $threshold && $count < $most} {
+      set buffer [driver_of [delay_loads $net $loads ${name}_$added $master]]
+      set loads [list [$buffer findITerm A]]
+      incr added
+      incr count
+    }
+  }
+  return $added
+}
+
+set pairs {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "hsr_tile"} continue
+  set mux [lindex [source_above [[$inst findITerm clk] getNet]] 0]
+  if {$mux eq ""} { error "no clock mux above [$inst getName]/clk" }
+  dict lappend pairs [$mux getName] [get_pins [$inst getName]/clk]
+}
+if {[dict size $pairs] != 4} { error "expected four tile clock muxes, found [dict size $pairs]" }
+
+# The clk input of each mux, found as the input that leads back to the clk port
+set clock_inputs {}
+dict for {mux_name pins} $pairs {
+  set prefix [file dirname $mux_name]
+  foreach inst [$block getInsts] {
+    if {[file dirname [$inst getName]] ne $prefix} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      lassign [source_above [$iterm getNet]] driver net
+      if {$driver eq "" && [llength [$net getBTerms]] && [[lindex [$net getBTerms] 0] getName] eq "clk"} {
+        dict set clock_inputs $mux_name $iterm
+      }
+    }
+  }
+  if {![dict exists $clock_inputs $mux_name]} { error "no clk input found in $prefix" }
+}
+
+set_case_analysis 0 [get_ports test_mode]
+set latest 0
+dict for {mux_name pins} $pairs { set latest [expr {max($latest, [pins_mean $pins])}] }
+set index 0
+dict for {mux_name pins} $pairs {
+  set input [dict get $clock_inputs $mux_name]
+  set added [delay_until [$input getNet] [list $input] $pins $latest tile_clk_delay$index]
+  puts [format "BALANCE tile pair at %s: %d buffers, pins at %.1f ps against %.1f ps" $mux_name $added [pins_mean $pins] $latest]
+  incr index
+}
+unset_case_analysis [get_ports test_mode]
+
 # MEASURE AND DELAY
 # Arrivals are read on the functional clocks. Past the muxes, the scan clocks take the same
 # paths.
@@ -132,12 +231,7 @@ set_case_analysis 0 [get_ports test_mode]
 balance_subtrees core_clk
 balance_subtrees register_clk
 estimate_parasitics -placement
-set tile_pins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "hsr_tile"} {
-    lappend tile_pins [get_pins [$inst getName]/clk]
-  }
-}
+set tile_pins [concat {*}[dict values $pairs]]
 set tiles [expr {[mean_arrival $tile_pins] + [tile_insertion $::tile_views/hsr_tile_ss.lib]}]
 puts [format "BALANCE tile clk pins at %.1f ps, tile flops at %.1f ps" [mean_arrival $tile_pins] $tiles]
 set core [delay_root core_clk [flop_clock_pins clk] $tiles]

@@ -3,17 +3,14 @@ source $::env(PROJECT_ROOT)/flow/common/report.tcl
 source $::env(PROJECT_ROOT)/flow/common/port_buffers.tcl
 source $::env(PROJECT_ROOT)/flow/hsr_top/clock_edits.tcl
 source $::env(PROJECT_ROOT)/flow/hsr_top/useful_skew.tcl
-source $::env(PROJECT_ROOT)/flow/hsr_top/power_straps.tcl
 open_stage 9_final.odb
-set ::clock_tree_built 1
-load_timing $::env(SDC)
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set reports $build/reports
 
 # EXTRACTED PARASITICS
 # The kit has one set of extraction rules. Each corner reads the extraction on its own, since a
-# SPEF read once with both corners loaded leaves the fast corner's hold a few ps off.
+# SPEF read once with both corners loaded leaves the fast corner's hold a few ps off. The first
+# extraction goes in ahead of the constraints, whose port references follow the wires.
 define_process_corner -ext_model_index 0 X
 proc read_extraction {spef} {
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
@@ -22,7 +19,11 @@ proc read_extraction {spef} {
     read_spef -corner $corner $spef
   }
 }
-read_extraction $build/10_eco_before.spef
+extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+write_spef $build/10_eco_before.spef
+set ::clock_tree_built 1
+load_timing $::env(SDC) $build/10_eco_before.spef
+set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
@@ -136,29 +137,28 @@ tie_supply_pins
 # routes every net again from the guides. With the kept wires in place, its first pass read
 # 642,000 violations at 40% (the first route of the top read 4,300 there), since it routes
 # each guided net again over its own old wires.
+# With nothing changed, the routed wires stay as they are.
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/10_eco_congestion.rpt
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+if {[llength $changed]} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
-}
-write_db $build/10_eco_placed.odb
-set route_args [list -output_drc $reports/10_eco_drc.rpt -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_args
-set round 0
-while {[check_antennas] && $round < 5} {
-  repair_antennas
+  write_db $build/10_eco_placed.odb
+  set route_args [list -output_drc $reports/10_eco_drc.rpt -droute_end_iter 64 -verbose 1]
   detailed_route {*}$route_args
-  incr round
+  set round 0
+  while {[check_antennas] && $round < 5} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr round
+  }
 }
 check_antennas -report_file $reports/10_eco_antennas.rpt
 if {![design_is_routed]} {
   error "unrouted nets remain"
 }
-
-# POWER STRAPS
-# M8 and M9 carry no signal, so their straps can change on the routed top (power_straps.tcl).
-add_power_straps
 
 # FILL
 set fill_cells {}

@@ -56,6 +56,21 @@ add_pdn_stripe -grid top -layer M9 -width $strap -starts_with GROUND \
   -offset [expr {$dense_start - $core_x}] \
   -spacing [expr {$dense_pitch / 2 - $strap}] -pitch $dense_pitch
 
+# TWIN STRAPS
+# The planes draw about 16 mW from the south strip's east half, where the nearest VDD bumps stand
+# 26 um away, so the current runs along the strip's M8 straps. With one strap a net per dense
+# pitch, sign-off read 2.36% of VDD drop at the south-east plane against the top's 2.1%. Every
+# M8 strap over the strip and every M9 strap gets a twin of its own net a quarter of the dense
+# pitch below it, or to its west, which read 1.91%. The twins start with a power strap, a
+# quarter pitch above the first ground strap.
+set twin [expr {$dense_pitch / 4}]
+add_pdn_stripe -grid top -layer M8 -width $strap -starts_with POWER \
+  -offset [expr {$dense_start + $twin - $core_y}] \
+  -spacing [expr {$dense_pitch / 2 - $strap}] -pitch $dense_pitch -number_of_straps $dense_pairs
+add_pdn_stripe -grid top -layer M9 -width $strap -starts_with POWER \
+  -offset [expr {$dense_start + $twin - $core_x}] \
+  -spacing [expr {$dense_pitch / 2 - $strap}] -pitch $dense_pitch
+
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

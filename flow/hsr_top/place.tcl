@@ -165,8 +165,10 @@ source $::env(PROJECT_ROOT)/flow/hsr_top/enable_tree.tcl
 source $::env(PROJECT_ROOT)/flow/hsr_top/spine_repeaters.tcl
 
 # REPAIR AND LEGALIZATION
+# Long hops are split at 100 um. At 150 um, 40 hops of the drain columns read over 0.288 ns of
+# slew once extracted (0.329 ns on a 139 um hop behind a BUFx5), and halving them passed.
 estimate_parasitics -placement
-repair_design -max_wire_length 150
+repair_design -max_wire_length 100
 repair_timing -setup -repair_tns 100
 detailed_placement
 optimize_mirroring

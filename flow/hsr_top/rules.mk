@@ -2,7 +2,7 @@ TOP_FLOW      := flow/hsr_top
 TOP_BUILD     ?= build/hsr_top
 TOP_SCRATCH   ?= build/flow_top
 TOP_STAMPS    := $(TOP_BUILD)/stamps
-TOP_CORES     := 6
+TOP_CORES     := 10
 # The top's last stage, which sign-off and the own checks read
 TOP_FINAL     := 11_vt
 ORFS_HOME     ?= /opt/orfs/flow
@@ -17,7 +17,7 @@ TOP_RTL       = $(filter-out rtl/hsr_tile.sv rtl/hsr_tile_in.sv rtl/hsr_tile_dra
 TOP_SDC       = constraints/hsr_top_repair.sdc
 TILE_VIEW_FILES = $(TILE_VIEWS)/hsr_tile.lef $(foreach corner,ss tt ff,$(TILE_VIEWS)/hsr_tile_$(corner).lib)
 
-.PHONY: top-views top-synth top-floorplan top-pdn top-scan top-place top-report top-image top-channel top-check top-clean
+.PHONY: top-views top-synth top-floorplan top-pdn top-scan top-place top-report top-image top-clock-image top-channel top-check top-clean
 
 # TILE VIEWS
 # The abstract and one Liberty view a corner come from the tile's final database and its SPEF
@@ -99,6 +99,10 @@ top-report: $(TOP_BUILD)/5_place.odb
 top-image: $(TOP_BUILD)/$(IMAGE_STAGE).odb
 	QT_QPA_PLATFORM=offscreen IMAGE_STAGE=$(IMAGE_STAGE) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/$(IMAGE_STAGE)_image.log $(TOP_FLOW)/image.tcl
 
+# The clock nets and their driving cells over faint tiles and planes, from a routed stage
+top-clock-image: $(TOP_BUILD)/$(IMAGE_STAGE).odb
+	IMAGE_STAGE=$(IMAGE_STAGE) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/$(IMAGE_STAGE)_clock_image.log $(TOP_FLOW)/clock_image.tcl
+
 # Global route of the placed top, read for overflow in the centre channel
 top-channel: $(TOP_BUILD)/5_place.odb
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/channel_route.log $(TOP_FLOW)/channel_route.tcl
@@ -163,13 +167,14 @@ $(TOP_BUILD)/9_final.odb $(TOP_BUILD)/9_final.def $(TOP_BUILD)/9_final.v &: $(TO
 	$(TOP_LATE_RUN) -log $(TOP_BUILD)/logs/9_final.log flow/common/final.tcl
 
 # ECO ON THE ROUTED TOP
-# Power straps on M8 and M9, useful skew and repair on the extracted wires, routed incrementally.
+# The last setup, hold and slew misses on the extracted wires: useful skew, long-wire splits and
+# repair, routed again.
 # Margins in ps.
 TOP_ECO_SETUP_MARGIN ?= 20
 TOP_ECO_HOLD_MARGIN  ?= 5
 # The ECO's detailed route is most of its time and runs alone.
 TOP_ECO_CORES := 12
-$(TOP_STAMPS)/10_eco: $(TOP_BUILD)/9_final.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/power_straps.tcl $(TOP_FLOW)/useful_skew.tcl \
+$(TOP_STAMPS)/10_eco: $(TOP_BUILD)/9_final.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/useful_skew.tcl \
                       $(TOP_FLOW)/clock_edits.tcl flow/common/port_buffers.tcl $(TOP_LATE_INPUTS)
 	$(call stamp,ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN))
 
@@ -178,7 +183,9 @@ $(TOP_BUILD)/10_eco.odb $(TOP_BUILD)/10_eco.def $(TOP_BUILD)/10_eco.v $(TOP_BUIL
 	  openroad -no_splash -exit -threads $(TOP_ECO_CORES) -log $(TOP_BUILD)/logs/10_eco.log $(TOP_FLOW)/eco.tcl
 
 # Threshold swap on the routed ECO: faster cells of the same footprint where setup still misses.
-TOP_SWAP_SETUP_MARGIN ?= 30
+# The swap session reads the worst port path within 1 ps of sign-off (vt_swap.tcl); 10 ps also
+# covers the rest of the difference between its two corners and sign-off's one a session.
+TOP_SWAP_SETUP_MARGIN ?= 10
 $(TOP_STAMPS)/11_vt: $(TOP_BUILD)/10_eco.odb $(TOP_BUILD)/10_eco.spef $(TOP_FLOW)/vt_swap.tcl $(TOP_LATE_INPUTS)
 	$(call stamp,SWAP_SETUP_MARGIN=$(TOP_SWAP_SETUP_MARGIN))
 

@@ -2,24 +2,21 @@ source $::env(LEVEL_OPEN)
 source $::env(PROJECT_ROOT)/flow/common/report.tcl
 open_stage 10_eco.odb
 set ::clock_tree_built 1
-load_timing $::env(SDC)
+load_timing $::env(SDC) $build/10_eco.spef
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set reports $build/reports
 define_process_corner -ext_model_index 0 X
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/10_eco.spef
-}
 report_worst_slack -max -digits 1
 report_tns -digits 1
 
 # THRESHOLD SWAP
 # After the ECO's route one drain column endpoint missed setup by 6.8 ps. A cell of another
 # threshold has the same footprint and pins, so the routed wires stay as they are and only the
-# paths short of the margin get faster cells. Hold cells keep theirs. The margin is 30 ps:
-# sign-off, one corner a session, read the disp_ready port path 20 ps slower than this
-# two-corner session did (-14.0 ps against +6.5 ps), since the port budgets count from the
-# register nearest the mean at every loaded corner.
+# paths short of the margin get faster cells. Hold cells keep theirs. With the SPEF read ahead of
+# the constraints, this session read the worst port path within 1 ps of sign-off (disp_ready
+# +13.6 against +14.4 ps on the routed top of commit ddedcb3), so the margin only covers the
+# few ps by which sign-off's single-corner sessions and this one may still differ.
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
