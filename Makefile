@@ -241,14 +241,16 @@ ir-maps: $(TILE_BUILD)/$(TILE_FINAL).def $(TOP_BUILD)/$(TOP_FINAL).def
 # Both levels from the checkout to GDS, the command on each, then the project's own checks. A
 # failing check does not stop the rest; make's status reports it.
 .PHONY: signoff signoff-tile signoff-top own-checks
+# The tile's sign-off runs beside the top's layout, which takes the tile's views.
 signoff:
-	$(MAKE) -k signoff-tile signoff-top own-checks
+	$(MAKE) -k -j2 signoff-tile $(TOP_BUILD)/$(TOP_FINAL).gds
+	$(MAKE) -k own-checks
 
 signoff-tile: $(TILE_BUILD)/$(TILE_FINAL).gds
 	signoff run signoff/hsr_tile.toml -j 4
 
-signoff-top: signoff-tile $(TOP_BUILD)/$(TOP_FINAL).gds
-	signoff run signoff/hsr_top.toml -j 4
+signoff-top: $(TOP_BUILD)/$(TOP_FINAL).gds
+	signoff run signoff/hsr_top.toml -j 8
 
 own-checks: signoff-top
 	$(MAKE) -k reset-sim scan-sim physical-report flat-timing shift-ir ir-maps

@@ -430,6 +430,7 @@ class Design:
         for index in inputs:
             net = f"scan_in[{index}]"
             order = []
+            parities = []   # of each flop's QN against scan_in
             clocks = set()
             parity = 0
             scan_out = None
@@ -452,6 +453,7 @@ class Design:
                     pins = self.cells[target][1]
                     clocks.add(frozenset(self.clock_ports(pins.get("CLK"), memo)))
                     parity ^= 1
+                    parities.append(parity)
                     net = pins.get("QN")
                 else:
                     tile, pin = target
@@ -460,6 +462,7 @@ class Design:
                         problems.append(f"chain {index}: {tile} {pin} starts no tile chain")
                         break
                     order.extend(f"{tile}/{flop}" for flop in chain["order"])
+                    parities.extend(parity ^ inner for inner in chain["parities"])
                     pins = self.cells[tile][1]
                     clocks.add(frozenset(self.clock_ports(pins.get("clk"), memo)))
                     parity ^= chain["inversion"]
@@ -477,7 +480,7 @@ class Design:
             if clock is None:
                 problems.append(f"chain {index}: no single shift clock among {ports}")
             chains[f"scan_in[{index}]"] = {"index": index, "scan_out": scan_out, "order": order,
-                                            "inversion": parity, "clock": clock}
+                                            "parities": parities, "inversion": parity, "clock": clock}
         flops = [name for name in self.cells if self.kind(name) == "flop"]
         missing = [name for name in flops if name not in on_chain]
         if missing:
