@@ -252,8 +252,11 @@ signoff-tile: $(TILE_BUILD)/$(TILE_FINAL).gds
 signoff-top: $(TOP_BUILD)/$(TOP_FINAL).gds
 	signoff run signoff/hsr_top.toml -j 8
 
+# The checks run four at a time, after both sign-off runs, whose outputs some of them read. The
+# shift IR reads the trace that scan-sim writes, so it follows, with the maps.
 own-checks: signoff-top
-	$(MAKE) -k reset-sim scan-sim physical-report flat-timing shift-ir ir-maps
+	$(MAKE) -k -j4 reset-sim scan-sim scan-capture-sim physical-report flat-timing
+	$(MAKE) -k shift-ir ir-maps
 
 
 # SCAN CHAINS
@@ -269,6 +272,14 @@ scan-chains: $(TILE_BUILD)/$(TILE_SCAN_STAGE).odb $(TOP_BUILD)/$(TOP_SCAN_STAGE)
 	SCAN_DB=$(TOP_BUILD)/$(TOP_SCAN_STAGE).odb SCAN_NETLIST=build/scan_sim/hsr_top.v \
 	  SCAN_DESCRIPTION=build/handoff/hsr_top/hsr_top_scan_chains.txt \
 	  openroad -no_splash -exit -threads 2 scripts/scan_chains.tcl
+
+# Shift-to-capture (S4): load on the staggered copies, one aligned capture edge, unload, against
+# a functional step of the same netlist; and the faulty sequence, which must fail on tiles 6 and 7.
+.PHONY: scan-capture-sim
+scan-capture-sim: scan-chains
+	python3 scripts/scan_capture_sim.py build/scan_sim/hsr_top.v --tile-netlist build/scan_sim/hsr_tile.v \
+	  --description build/hsr_top/scan_chains.txt --tile-description build/hsr_tile/scan_chains.txt \
+	  --out build/scan_capture
 
 scan-sim: scan-chains
 	python3 scripts/scan_shift_sim.py build/scan_sim/hsr_tile.v

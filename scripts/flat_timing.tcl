@@ -88,6 +88,28 @@ if {$design eq "hsr_top"} {
   }
 }
 
+# PARASITICS
+# A SPEF net or pin that the netlist lacks is left unannotated, so it fails the run. The wires go
+# in ahead of the SDC, whose port references are picked from the arrivals at read time, as in
+# sign-off.
+set unmatched 0
+if {$parasitics} {
+  set reads [expr {$design eq "hsr_tile" ? [list {} $tile_spef] : [list {} $top_spef]}]
+  if {$view eq "flat"} {
+    foreach tile $tiles { lappend reads [get_full_name $tile] $tile_spef }
+  }
+  foreach {instance spef} $reads {
+    sta::redirect_string_begin
+    if {$instance eq ""} {
+      read_spef $spef
+    } else {
+      read_spef -path $instance $spef
+    }
+    set spef_log [sta::redirect_string_end]
+    incr unmatched [regexp -all -line {^Warning.* not found} $spef_log]
+  }
+}
+
 # CONSTRAINTS
 # The SDC is read as after the clock tree, so that port budgets count from the mean arrival.
 set ::clock_tree_built 1
@@ -116,26 +138,6 @@ foreach line [split $sdc_log \n] {
   if {[regexp {Warning|Error} $line]} { stop "[file tail $sdc]: $line" }
 }
 set_propagated_clock [all_clocks]
-
-# PARASITICS
-# A SPEF net or pin that the netlist lacks is left unannotated, so it fails the run.
-set unmatched 0
-if {$parasitics} {
-  set reads [expr {$design eq "hsr_tile" ? [list {} $tile_spef] : [list {} $top_spef]}]
-  if {$view eq "flat"} {
-    foreach tile $tiles { lappend reads [get_full_name $tile] $tile_spef }
-  }
-  foreach {instance spef} $reads {
-    sta::redirect_string_begin
-    if {$instance eq ""} {
-      read_spef $spef
-    } else {
-      read_spef -path $instance $spef
-    }
-    set spef_log [sta::redirect_string_end]
-    incr unmatched [regexp -all -line {^Warning.* not found} $spef_log]
-  }
-}
 
 proc slack_ps {path_end} { return [sta::time_sta_ui [$path_end slack]] }
 
