@@ -203,6 +203,24 @@ if {$repair} {
 check_placement
 global_connect
 tie_supply_pins
+
+# NET NAMES
+# A net that kept a port's name after the port moved to another net (the old end of a scan chain
+# stitched again by clock leaf) is written into the netlist as a second driver of that port.
+# Such a net takes a name of its own.
+set ports {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  dict set ports [$bterm getName] [$bterm getNet]
+}
+set renamed 0
+foreach net [[ord::get_db_block] getNets] {
+  set name [string map {"\\" ""} [$net getName]]
+  if {[dict exists $ports $name] && [dict get $ports $name] ne $net} {
+    $net rename [regsub -all {[\[\]]} $name _]moved
+    incr renamed
+  }
+}
+puts "NET NAMES renamed $renamed nets that carried a port's name"
 write_db $build/10_eco.odb
 write_def $build/10_eco.def
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build/10_eco.v
