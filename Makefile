@@ -247,10 +247,10 @@ signoff:
 	$(MAKE) -k own-checks
 
 signoff-tile: $(TILE_BUILD)/$(TILE_FINAL).gds
-	signoff run signoff/hsr_tile.toml -j 4
+	signoff run signoff/hsr_tile.toml -j 4 --record
 
 signoff-top: $(TOP_BUILD)/$(TOP_FINAL).gds
-	signoff run signoff/hsr_top.toml -j 8
+	signoff run signoff/hsr_top.toml -j 8 --record
 
 # The checks run four at a time, after both sign-off runs, whose outputs some of them read. The
 # shift IR reads the trace that scan-sim writes, so it follows, with the maps.
