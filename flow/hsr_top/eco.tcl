@@ -95,6 +95,42 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 set_global_routing_layer_adjustment M2 $::env(ROUTE_ADJUSTMENT_M2)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
+
+# TILE RESET
+# Sign-off of the clean build read -11.4 ps of setup at SS from the spine's tile_rst register to
+# tile 7's rst pin, over 500 um of repeaters already at SLVT. The register's own input comes
+# from the core reset synchronizer with hundreds of ps to spare, so it takes its clock one tree
+# level earlier.
+early_launch [list {u_spine/tile_rst$_DFF_P_}]
+
+# PLANE CLOCKS
+# Two planes hung on one leaf (clock stage, PLANE lines) left the leaf's flops at 66.0 ps of
+# clock slew at TT against 60 ps. Each plane's clock pin gets a BUFx12 of its own beside the
+# pin, fed from the net that feeds its leaf's buffer, so that it arrives with the leaf.
+set index 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram7_256x34"} continue
+  set pin [$inst findITerm clk]
+  set leaf [$pin getNet]
+  set leaf_buffer ""
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} { set leaf_buffer [$iterm getInst] }
+  }
+  if {$leaf_buffer eq ""} { error "no buffer drives the clock of [$inst getName]" }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] plane_clock_$index]
+  set own [odb::dbNet_create $block plane_clock_${index}_out]
+  $own setSigType CLOCK
+  $pin disconnect
+  $pin connect $own
+  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  [$buffer findITerm Y] connect $own
+  lassign [$pin getAvgXY] ok x y
+  $buffer setLocation [expr {int($x) - 2000}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  puts "PLANE [$inst getName] clock on plane_clock_$index from [[$leaf_buffer findITerm A] getNet] (leaf [$leaf getName])"
+  incr index
+}
+
 set eco_setup_margin $::env(ECO_SETUP_MARGIN)
 useful_skew $eco_setup_margin eco_skew
 split_slow_wires 288
