@@ -49,31 +49,3 @@ proc useful_skew {margin {prefix useful_skew}} {
   puts "SKEW $moved flops moved later"
   return $moved
 }
-
-# EARLY LAUNCH
-# A launching flop whose capture side has slack to spare can take its clock one tree level
-# earlier: its CLK pin leaves its leaf net for the net that feeds the leaf's buffer, which runs
-# beside it. Returns the number of flops moved.
-proc early_launch {names} {
-  set block [ord::get_db_block]
-  set moved 0
-  foreach name $names {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} { error "early_launch: no instance $name" }
-    set clock [$inst findITerm CLK]
-    set leaf [$clock getNet]
-    set buffer ""
-    foreach iterm [$leaf getITerms] {
-      if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
-    }
-    if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} {
-      error "early_launch: $name is not clocked from a buffer"
-    }
-    set parent [[$buffer findITerm A] getNet]
-    $clock disconnect
-    $clock connect $parent
-    puts "EARLY [$inst getName] from [$leaf getName] to [$parent getName]"
-    incr moved
-  }
-  return $moved
-}
