@@ -63,6 +63,7 @@ module hsr_tile_reset_tb;
   int    unknowns [PORTS];
   int    wrongs = 0;
   bit    checking = 1'b0;
+  bit    drain_checking = 1'b0;  // from the second reset edge
   bit    in_reset = 1'b0;
 
   initial begin
@@ -97,17 +98,21 @@ module hsr_tile_reset_tb;
 
   always @(negedge clk) begin
     if (checking) begin
-      check_known(PORT_DRAIN_VALID, 128'(drain_valid), 1);
       check_known(PORT_TOKEN, 128'(token), 1);
       check_known(PORT_SCAN_OUT, 128'(scan_out), 4);
+    end
+    if (drain_checking) begin
+      check_known(PORT_DRAIN_VALID, 128'(drain_valid), 1);
 
       // Tiles not draining drive zeros, because the top merges the buses with an OR.
       check_known(PORT_DRAIN_DATA, 128'(drain_data), DRAIN_W);
       if (drain_valid === 1'b0 && drain_data !== '0)
         wrong($sformatf("drain_data %h while drain_valid is low", drain_data));
     end
-    if (in_reset && {token, drain_valid} !== 2'b00)
-      wrong($sformatf("token %b drain_valid %b while rst is high", token, drain_valid));
+    if (in_reset && token !== 1'b0)
+      wrong($sformatf("token %b while rst is high", token));
+    if (in_reset && drain_checking && drain_valid !== 1'b0)
+      wrong($sformatf("drain_valid %b while rst is high", drain_valid));
   end
 
   // TRANSFER RECORD
@@ -185,6 +190,11 @@ module hsr_tile_reset_tb;
         in_reset = 1'b1;
         $display("CHECKING time=%0t cycle=%0d", $time, cycle);
       end
+      // rst stays out of the drain select, so the drain output is cleared at the second edge.
+      if (reset_edges == 2) begin
+        @(negedge clk);
+        drain_checking = 1'b1;
+      end
     end
     #1;
     rst = 1'b0;
@@ -214,6 +224,7 @@ module hsr_tile_reset_tb;
       next_cycle();
     @(negedge clk);
     checking = 1'b0;
+    drain_checking = 1'b0;
 
     // transfer results
     if (token_cycles.size() != 1 || token_cycles[0] != beat0_cycle + TOKEN_DELAY)
