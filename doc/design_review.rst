@@ -321,13 +321,63 @@ and in the flow.
        cells with a stand-in activity, the shift drop fell from 3.51 mV
        (M5 at 2.7 um) to 1.57 mV, against 2.36 mV.
      - Tile sign-off IR and make shift-ir.
+   * - L8
+     - Flat timing of the routed top missed setup by 0.7 ps from the spine's
+       ``tile_rst`` into tile 3's ``drain_data``. Inside the tile ``rst``
+       reached the 71 drain output registers through the drain select, so
+       the tile asked 336.7 ps of setup on its ``rst`` pin.
+     - RTL change after the freeze (commit ``96baca2``): the select no longer
+       reads ``rst``. ``active`` is cleared at the first reset edge, so the
+       drain output is cleared at the second. The interface specification
+       and the tile testbench follow.
+     - make flat-timing, func SS. Tile bench, reset run.
+   * - L9
+     - The routed tile was 65.6% full against 60% (-3/+5). Of its 3,724 hold
+       buffers 2,776 drove an SI pin: the chains, stitched by location
+       before the tree, crossed between clock leaves at 5,318 of their
+       6,724 hops.
+     - flow/common/scan.tcl walks each chain again leaf by leaf after the
+       tree (931 crossings on the same tree). The outline is sized from
+       synthesis with the growth of the tree and functional repair measured
+       on the old tile (5.6%, TILE_GROWTH), and the routed tile's ECO stage
+       renames the net that kept a moved scan port's name.
+     - make physical-report on the tile.
+   * - L10
+     - Tiles 0 and 1 were clocked 110 ps ahead of the other six. The tree
+       builder had balanced the tile pairs with delay buffers ahead of the
+       muxes, but only for tiles 4 and 5, and remove_buffers had left those
+       inside the mux hierarchy.
+     - flow/hsr_top/balance_clocks.tcl takes every delay buffer of the
+       builder out by odb, then delays each early pair on its mux's clk
+       input until its pins arrive with the latest pair's. The delay stays
+       ahead of the mux, so the shift clocks of the lower pairs keep their
+       own arrival (see L6).
+     - make physical-report: every tile's flops within 25 ps of the top's in
+       func.
+   * - L11
+     - The flow's sessions read the SDC before the wires, and the SDC picks
+       its port reference register from the arrivals at read time. The swap
+       session read ``disp_ready`` at +34.9 ps where sign-off read +14.4 ps.
+     - The top's load_timing reads the SPEF, or the placement estimate,
+       ahead of the SDC; the swap session then read +13.6 ps. The swap
+       margin went from 30 to 10 ps. Flat timing reads its SPEF first too.
+     - Top sign-off slack against the flow's 11_vt report.
+   * - L12
+     - Flat hold inside tile 4 read -0.2 ps where the tile alone read
+       +2.0 ps. Flat, the last common clock pin is the top's buffer before
+       the tile, and its stage into the tile's two first buffers (46 and
+       49 ps, against 17 and 17 ps behind the tile's driving cell) carries
+       the 5% derates without pessimism removal.
+     - The difference is real at the top, so the tile's hold margin went
+       from 5 to 10 ps.
+     - make flat-timing, FF.
 
 Results so far
 --------------
 
-Figures from the databases rebuilt in the latest pass, from synthesis to GDS
-at both levels, and from the ECO stages on the routed top
-(runs/hsr_tile_rebuild.rst, runs/hsr_top_signoff.rst, runs/hsr_top_eco.rst).
+Figures from the databases of earlier passes (runs/hsr_tile_rebuild.rst,
+runs/hsr_top_signoff.rst, runs/hsr_top_eco.rst), and for R11 and R13 from the
+clean rebuild of this pass (runs/hsr_closure.rst).
 Top figures rest on the tile's views and the typical-only SRAM model, so they
 are estimates.
 
@@ -353,12 +403,13 @@ are estimates.
        repair stopped (GRT-0232) on the west edge beside the primitive
        input. Detailed route ended with no violation.
    * - R11
-     - Flat timing (make flat-timing); physical report
-     - Flat hold at FF in func and capture -0.2 ps, inside tile 4 on a scan
-       path (the tile alone +2.0 ps); no spine or drain path misses hold.
-       Tiles 0 and 1 are clocked about 110 ps ahead of the other six (their
-       flops -112 ps from the clk mean at SS). Flat setup at SS is -0.7 ps
-       on the spine's ``tile_rst`` into tile 3; the drain column passes.
+     - Flat timing (make flat-timing); physical report, on the clean rebuild
+       (runs/hsr_closure.rst)
+     - Flat setup at SS -16.4 ps from the spine's ``tile_rst`` into tile 7's
+       drain ``start`` register, where the top's sign-off passes; open. Flat
+       hold at SS +21.1 ps; the other modes had not finished. The eight tile
+       pins lie within 11.9 ps, but the tiles' flops sit 30 to 42 ps ahead
+       of the top's at SS (8 to 10 ps at FF), against the 25 ps window; open.
    * - R12
      - Top sign-off IR
      - VDD 1.907% and VSS 1.365% against the top's 2.1% share, worst at the
@@ -368,7 +419,6 @@ are estimates.
        half their former pitch, and the ECO doubled the M8 straps over the
        strip and the M9 straps over the die.
    * - R13
-     - Final tile, make physical-report
-     - 87.9 x 123.1 um, aspect 1.400; 65.6% of the core in cells (66.1%
-       with taps) against 60% (-3/+5): fails by 1.1 points, after the
-       fanout limit that cured the tile's ``scan_en`` slew.
+     - Final tile of the clean rebuild, make physical-report
+     - 89.964 x 126.090 um (11,344 um2), aspect 1.402; 60.6% of the core in
+       cells, 61.0% with taps, against 60% (-3/+5): passes.

@@ -654,8 +654,9 @@ other than the RTL's author, and check against the Python reference model
      - every beat field at full range
    * - tile
      - reset
-     - ``rst`` in mid-traffic, with ``token`` and ``drain_valid`` low
-       throughout
+     - ``rst`` in mid-traffic, with ``token`` low from the first reset
+       cycle, and ``drain_valid`` and ``drain_data`` low from the second (in
+       the first, the scheduled pixel exactly or a cleared bus)
 
 The sign-off command covers the rest of function, logic, timing, layout and
 decks. The project's own scripts cover what it does not measure:
@@ -688,15 +689,23 @@ decks. The project's own scripts cover what it does not measure:
    * - floorplan rules
      - keep-outs, pin sides, macro orientation, chains and routing layers
 
-The shift-to-capture sequence is to be simulated on the scan-inserted netlist
-once it exists. That run is planned and has not been made.
+The shift-to-capture sequence is simulated on the routed, scan-inserted
+netlists of the top and its tiles (make scan-capture-sim). Every chain is
+loaded on the staggered copies, ``scan_en`` falls after copy 3's last edge,
+one aligned capture edge follows, and the chains are unloaded. Each flop's
+unloaded value is compared with what one functional edge of the same netlist
+captures from the loaded state. The faulty order, with ``scan_en`` falling
+before copy 3's last staggered edge, must fail on tiles 6 and 7 and nowhere
+else.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``3a5c1c7``. Its rtl/ folder and the file lists in
-designs/ are what both levels are built from, and nothing in them has changed
-since. The last changes before the freeze came from layout: the drain OR was
+The RTL was frozen at commit ``3a5c1c7``. Its rtl/ folder and the file lists
+in designs/ are what both levels are built from. One change followed, at
+commit ``96baca2``: the tile's drain output select no longer reads ``rst``,
+because flat timing of the routed top missed setup by 0.7 ps from the spine's
+``tile_rst`` through that select (design review, L8). The last changes before the freeze came from layout: the drain OR was
 split into one ``hsr_drain_column`` a tile column (design review, L1), and
 the edge fields of ``hsr_tile_in`` were rewritten for the four-state reset
 simulation and proved equivalent to the previous form.

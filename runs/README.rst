@@ -255,3 +255,21 @@ fakeram7_256x34 model, so they are estimates.
      - 0 router violations
      - not kept
      - Top ECO on the routed database (hsr_top_eco.rst)
+   * - tile, clean rebuild (commit ``a271902``)
+     - sign-off
+     - +23.8
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 6,591
+     - Closure pass: clean rebuild of both levels
+   * - top, clean rebuild (commit ``4c9dd2f``)
+     - sign-off
+     - +9.3
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - not kept
+     - Closure pass: clean rebuild of both levels

@@ -1,28 +1,28 @@
 name,figure,value
 hsr_tile,bench_token_latency_cycles,11
-hsr_tile,cell_area_um2,6808.99
-hsr_tile,core_area_um2,10372.6
-hsr_tile,die_area_um2,10823.7
+hsr_tile,cell_area_um2,6591.49
+hsr_tile,core_area_um2,10881.5
+hsr_tile,die_area_um2,11343.6
 hsr_tile,excepted_endpoints,8
 hsr_tile,exceptions,4
-hsr_tile,hold_slack_ns,0.002013
+hsr_tile,hold_slack_ns,0.004538
 hsr_tile,period_ns,0.8889
-hsr_tile,power_mw,16.9313
-hsr_tile,setup_slack_ns,0.012028
-hsr_tile,synth_cells,43135
+hsr_tile,power_mw,16.6362
+hsr_tile,setup_slack_ns,0.023775
+hsr_tile,synth_cells,42637
 hsr_tile,timed_endpoints,47612
-hsr_tile,wire_length_um,238354
+hsr_tile,wire_length_um,239937
 hsr_top,bench_pixel_views_per_kcycle,1976
-hsr_top,cell_area_um2,4148.61
-hsr_top,core_area_um2,114045
-hsr_top,die_area_um2,115705
+hsr_top,cell_area_um2,4286.21
+hsr_top,core_area_um2,118810
+hsr_top,die_area_um2,120505
 hsr_top,excepted_endpoints,2079
 hsr_top,exceptions,17
-hsr_top,hold_slack_ns,0.004652
+hsr_top,hold_slack_ns,0.006062
 hsr_top,max_delays_ns,3.3889
 hsr_top,period_ns,0.8889
-hsr_top,power_mw,177.667
-hsr_top,setup_slack_ns,0.009608
+hsr_top,power_mw,175.11
+hsr_top,setup_slack_ns,0.009275
 hsr_top,synth_cells,19573
 hsr_top,timed_endpoints,34543
-hsr_top,wire_length_um,454300
+hsr_top,wire_length_um,463192

@@ -1,0 +1,583 @@
+Sculpin-HSR integration
+=======================
+
+``hsr_top`` is delivered to the chip as one hardened block in ASAP7. It holds
+eight copies of the hardened tile ``hsr_tile``, four fakeram7_256x34 planes
+and the top's own logic, and it runs at 1.125 GHz in functional mode and at
+400 MHz in the two scan modes. This note gives what the chip must supply at
+the block's pins and what it can expect back, and what whoever places the
+tile's abstract inside ``hsr_top`` must keep to. Port function, field formats
+and reset behaviour are specified in "Sculpin-HSR interfaces", and the
+derivations of the budgets are in "Sculpin-HSR plan".
+
+Every figure below names the run or record that gave it. Figures of the top
+rest on the tile's Liberty views and on the typical-only fakeram7_256x34
+model, so they are estimates (see "What the views rest on").
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``hsr_top``
+     - ``hsr_tile``
+     - source
+   * - outline
+     - 208.170 x 578.880 um
+     - 89.964 x 126.090 um
+     - runs/hsr_closure.rst
+   * - signal routing
+     - M1 to M7
+     - M1 to M6
+     - signoff/hsr_top.limits.toml, signoff/hsr_tile.limits.toml
+   * - supply pins
+     - M9 straps under the bumps
+     - M6 straps
+     - signoff/hsr_top.limits.toml, signoff/hsr_tile.limits.toml
+   * - west edge
+     - ``prim_*``, beside the south strip
+     - ``clk``, ``rst``, ``tile_id``, ``beat_valid``, ``beat_data`` (M4)
+     - flow/hsr_top/floorplan.tcl, flow/hsr_tile/config.mk
+   * - east edge
+     - ``disp_*``, ``depth_*``, beside the south strip
+     - ``drain_valid``, ``drain_data``, ``token`` (M4)
+     - flow/hsr_top/floorplan.tcl, flow/hsr_tile/config.mk
+   * - south edge
+     - clocks, resets, ``reg_*``, ``test_mode``, ``scan_*``
+     - ``scan_en``, ``scan_in``, ``scan_out`` (M3)
+     - flow/hsr_top/floorplan.tcl, flow/hsr_tile/config.mk
+
+The top's pins are on M4 and M6 on the west and east edges and on M5 on the
+south edge. M8 and M9 carry the top's supply grid.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - period
+     - modes
+     - uncertainty setup / hold
+     - clocks in the test modes
+   * - ``clk``
+     - 0.8889 ns
+     - func
+     - 27 ps / 8 ps
+     - unused
+   * - ``reg_clk``
+     - 10 ns, asynchronous to ``clk``
+     - func
+     - 300 ps / 8 ps
+     - unused
+   * - ``scan_clk0``
+     - 2.5 ns, rising at 0
+     - shift, capture
+     - 75 ps / 8 ps
+     - top core, register domain, tiles 0 and 1
+   * - ``scan_clk1``
+     - 2.5 ns, rising at 0.625 ns in shift, 0 in capture
+     - shift, capture
+     - 75 ps / 8 ps
+     - tiles 2 and 3
+   * - ``scan_clk2``
+     - 2.5 ns, rising at 1.25 ns in shift, 0 in capture
+     - shift, capture
+     - 75 ps / 8 ps
+     - tiles 4 and 5
+   * - ``scan_clk3``
+     - 2.5 ns, rising at 1.875 ns in shift, 0 in capture
+     - shift, capture
+     - 75 ps / 8 ps
+     - tiles 6 and 7
+
+The periods and uncertainties are those of signoff/hsr_top.limits.toml.
+Each clock is defined at its port with no source latency, and the scan clocks
+have a 50% duty cycle (constraints/hsr_top_shift.sdc and
+constraints/hsr_top_capture.sdc). ``test_mode`` selects between the
+functional and the scan clocks in ``hsr_clock_mux``, one mux for each domain.
+Skew that the chip adds between the four scan copies at the pins is not
+modelled beyond the uncertainties above, so it must be covered by the hold
+slack in the results table.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+Every port budget counts from the mean clock arrival at the block's own
+registers, not from the clock pin, so the tree's latency lies outside the
+budget. The chip's tree must therefore reach the ``clk`` pin of ``hsr_top``
+early by about the mean insertion delay below, so that the chip's registers
+on the port paths and the block's registers see one edge. The top does the
+same for its tiles. Sign-off holds the registers on port paths to a window
+around the mean ("Sculpin-HSR plan", section Output timing).
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock pin
+     - min / mean / max at SS
+     - source
+   * - ``hsr_top`` ``clk``
+     - 608.6 / 633.0 / 744.8 ps
+     - runs/hsr_top_eco.rst (make physical-report on 11_vt)
+   * - ``hsr_tile`` ``clk``
+     - 258 / 285 / 316 ps
+     - runs/hsr_tile_rebuild.rst
+   * - ``hsr_top`` ``reg_clk``, ``scan_clk0``
+     - not recorded
+     - make physical-report prints them
+   * - ``hsr_top`` ``scan_clk1`` to ``scan_clk3``
+     - no register of the top, only tiles
+     - constraints/hsr_top_shift.sdc
+
+The spread of the top's ``clk`` tree is 136.3 ps at SS (runs/hsr_top_eco.rst),
+partly on purpose, since 42 drain word flops sit later by useful skew.
+The register tree is delayed to the core tree's arrival, because both run on
+``scan_clk0`` in the test modes.
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pins. Each passes a reset
+synchronizer in its own domain and is then used as a synchronous reset, so
+its clock must run during reset. The core reset reaches the tiles through
+the spine as ``rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - clock that must run
+   * - ``rst_n``
+     - 16 cycles
+     - ``clk`` (``scan_clk0`` with ``test_mode`` at 1)
+   * - ``reg_rst_n``
+     - 4 cycles
+     - ``reg_clk`` (``scan_clk0`` with ``test_mode`` at 1)
+
+Each reset may be given alone. When both are given together, ``rst_n`` must
+rise no earlier than 4 ``clk`` cycles after ``reg_rst_n`` rises, or the pair
+acts as a core reset followed by a register reset. A core reset returns the
+registers to their reset values, so the chip's software must write them again
+after it. The cycles in which each port is held off, and what happens to a
+register transfer that a reset cuts, are in "Sculpin-HSR interfaces", section
+Resets.
+
+In func both resets carry a one-period bound to their synchronizer and no
+hold check, so the chip needs no timing relation to either clock. In shift
+and capture they are timed inputs on ``scan_clk0`` with the scan budget below.
+
+Port timing
+-----------
+
+A budget of ``B`` on an input means that the chip's signal must reach the pin
+no later than ``B`` after the reference edge that launches it, and must not
+change before that edge. On an output it means that the chip's wire and the setup of
+its register must fit in ``B``, and its hold need must be met with the output
+changing no earlier than the reference edge. The reference edge is the mean
+arrival of the port's clock at the top's registers. The figures hold at every
+corner, with 5% OCV, and come from the constraints and the limits
+(constraints/hsr_top_func.sdc, signoff/hsr_top.limits.toml).
+
+Functional mode
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - dir
+     - clock
+     - budget max / min
+   * - ``prim_valid``, ``prim_data``
+     - in
+     - ``clk``
+     - 360 ps / 0
+   * - ``prim_ready``
+     - out
+     - ``clk``
+     - 360 ps / 0
+   * - ``disp_ready``, ``depth_ready``
+     - in
+     - ``clk``
+     - 445 ps / 0
+   * - ``disp_valid``, ``disp_data``, ``depth_valid``, ``depth_data``
+     - out
+     - ``clk``
+     - 445 ps / 0
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - in
+     - ``reg_clk``
+     - 4.5 ns / 0
+   * - ``reg_ack``, ``reg_rdata``
+     - out
+     - ``reg_clk``
+     - 4.5 ns / 0
+   * - ``rst_n``, ``reg_rst_n``
+     - in
+     -
+     - asynchronous
+   * - ``test_mode``, ``scan_en``, ``scan_in``
+     - in
+     -
+     - held at 0
+   * - ``scan_out``
+     - out
+     -
+     - low, gated by ``scan_en``
+
+The chip must hold ``test_mode``, ``scan_en`` and every ``scan_in`` at 0 in
+functional mode. The constraints fix them there by case analysis, so
+sign-off timed functional mode in that state only.
+
+Shift and capture
+~~~~~~~~~~~~~~~~~
+
+In both test modes ``clk`` and ``reg_clk`` are unused and every port takes
+the 1.0 ns scan budget, in and out, with a minimum of 0
+(constraints/hsr_top_shift.sdc, constraints/hsr_top_capture.sdc).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - shift
+     - capture
+   * - ``test_mode``
+     - 1, held
+     - 1, held
+   * - ``scan_en``
+     - 1, held
+     - timed input, 1.0 ns on ``scan_clk0``
+   * - functional data ports, ``rst_n``, ``reg_rst_n``
+     - 1.0 ns on ``scan_clk0``
+     - 1.0 ns on ``scan_clk0``
+   * - ``scan_in[c]``, ``scan_out[c]``, ``c`` from 0 to 7 and 32 to 35
+     - 1.0 ns on ``scan_clk0``
+     - 1.0 ns on ``scan_clk0``
+   * - ``scan_in[c]``, ``scan_out[c]``, ``c`` from 8 to 31
+     - 1.0 ns on ``scan_clk<c / 8>``
+     - 1.0 ns on ``scan_clk<c / 8>``
+
+Copies 1 to 3 clock no register of the top itself, so the budgets of chains 8
+to 31 count from the edge at their own scan clock pin
+(runs/hsr_top_route.rst). ``scan_en`` is timed in capture so that its path to
+every scan flop and clock gate is checked. Its gate on ``scan_out`` is not
+timed there, because ``scan_out`` is held low while ``scan_en`` is low and
+the tester strobes it only in shift.
+
+In shift the paths between different copies carry a one-period bound in
+place of their setup check, and keep their hold check. They carry no data in
+shift and are timed in capture.
+
+Scan
+----
+
+The block has 36 chains, and no chain crosses between clock copies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_in`` / ``scan_out`` bits
+     - chains
+     - shift clock
+   * - ``4t`` to ``4t + 3``
+     - tile ``t``, its chains 0 to 3
+     - ``scan_clk<t / 2>``, rounded down
+   * - 32
+     - top register domain
+     - ``scan_clk0``
+   * - 33 to 35
+     - top core
+     - ``scan_clk0``
+
+Tiles ``2k`` and ``2k + 1`` shift on ``scan_clk<k>`` and the top's own chains
+on ``scan_clk0``, so the shift current is spread over four edges a period.
+Each tile chain holds 1,682 flops (runs/hsr_tile_rebuild.rst), and the top's
+chains are kept no longer than the tiles', so a load or unload takes 1,682
+shift cycles. Each flop passes its scan input inverted. The scan chain description
+of each level gives every chain's flops in order, its length, clock and
+inversion.
+
+A pattern runs as follows:
+
+1. Set ``test_mode`` to 1 and ``scan_en`` to 1, and run the four copies
+   staggered by 625 ps to load every chain.
+2. Stop all four copies after their last staggered edge.
+3. Lower ``scan_en``, after the last edge of ``scan_clk3``.
+4. Give the first aligned capture edge on all four copies at least one full
+   2.5 ns period after both the last edge of ``scan_clk3`` and the fall of
+   ``scan_en``.
+5. Stop the copies after the capture edge, raise ``scan_en`` while they are
+   stopped, and resume the staggered shift under the same rule of one full
+   period.
+
+If ``scan_en`` fell before the last shift edge of a later copy, that copy
+would load functional data in place of its last scan bit. The full period
+before the capture edge gives the paths between copies the time that capture
+timing assumes ("Sculpin-HSR design review", finding S4).
+
+Power
+-----
+
+Bumps and grid
+~~~~~~~~~~~~~~
+
+VDD bumps stand at (12.5 + 50i, 12.5 + 50j) um and VSS bumps at (37.5 + 50i,
+37.5 + 50j) um from the die origin, each rail on a 50 um pitch and offset by
+25 um from the other (flow/hsr_top/pdn.tcl). The top's M9 straps run under
+them, and sign-off feeds each rail at three points along the strap under
+each 16 um pad (signoff/hsr_top.toml, written by scripts/bump_sources.py).
+The chip's bump map must put its VDD and VSS bumps on these points, or the
+top's IR must be run again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - ``hsr_top``
+     - ``hsr_tile``
+   * - M1, M2
+     - cell rails
+     - cell rails
+   * - M5
+     - straps at 2.7 um, and at 1.08 um over each plane
+     - straps at 1.8 um
+   * - M6
+     - straps at 2.7 um
+     - straps at 2.7 um, the tile's supply pins
+   * - M7
+     - straps at 5.4 um, landing on the tiles' M6
+     -
+   * - M8
+     - three pairs a bump pitch over the south strip, one pair a bump row
+       above it
+     -
+   * - M9
+     - three pairs a bump pitch over the whole die
+     -
+
+The pitches are those of flow/hsr_top/pdn.tcl and flow/hsr_tile/pdn.tcl. The
+top's ECO doubled every M8 strap over the south strip and every M9 strap with
+a twin of the same net (runs/hsr_top_eco.rst), because the planes draw about
+ten times the logic's current density there.
+
+IR budget
+~~~~~~~~~
+
+The limit is 3% of the supply on each rail at 1.25 times peak power. The
+drops of the two levels add, so the limit is split between them. The
+functional share is checked at the workload's own power, where 3% at 1.25
+times becomes 2.4%. The shift share is checked at 1.25 times the power of the
+scan shift simulation's activity. The planes count at 4 mW each in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - workload
+     - power
+     - ``hsr_top``
+     - ``hsr_tile``
+     - total
+     - source
+   * - functional
+     - 1 x workload
+     - 2.1%
+     - 0.3%
+     - 2.4%
+     - signoff/hsr_top.limits.toml, signoff/hsr_tile.limits.toml
+   * - shift
+     - 1.25 x shift
+     - 2.625%
+     - 0.375%
+     - 3.0%
+     - scripts/shift_ir.tcl
+
+The tile's share is measured with the tile fed at its M6 pins, and the top's
+with the tile drawing its own run's power.
+
+Results at hand-off
+-------------------
+
+Both levels give SIGNOFF PASS, the tile with 27 checks and the top with 29
+(runs/hsr_tile_signoff_summary.txt, runs/hsr_top_signoff_summary.txt). Three
+of the project's own checks still miss and are listed in signoff/pending
+(see "Known limits").
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``hsr_top`` (estimate)
+     - ``hsr_tile``
+     - source
+   * - setup, func SS
+     - +9.6 ps
+     - +12.0 ps
+     - runs/hsr_top_signoff_summary.txt, runs/hsr_tile_signoff_summary.txt
+   * - setup, capture SS / shift SS
+     - +104.0 / +777.7 ps
+     - +549.5 / +947.0 ps
+     - as above
+   * - hold, FF, every mode
+     - +4.7 ps
+     - +2.0 ps
+     - as above
+   * - static IR, functional, VDD / VSS
+     - 1.907% / 1.365%
+     - 0.131% / 0.107%
+     - runs/hsr_top_eco.rst, runs/hsr_tile_rebuild.rst
+   * - static IR, shift, VDD / VSS
+     - 2.140% / 1.978%
+     - 0.195% / 0.230%
+     - runs/hsr_top_eco.rst, runs/hsr_tile_rebuild.rst
+   * - power, workload at TT
+     - 177.7 mW
+     - 16.93 mW
+     - runs/hsr_top_eco.rst, runs/hsr_tile_rebuild.rst
+   * - scan shift simulation
+     - 36 chains pass
+     - 4 chains pass
+     - runs/hsr_top_eco.rst, runs/hsr_tile_rebuild.rst
+
+The top's power counts each tile at its own run's power and each plane at
+4 mW. Adding the two levels' worst drops rail by rail gives at most 2.038%
+in functional mode and 2.335% in shift (both on VDD), within 2.4% and 3.0%.
+The two worst nodes need not lie at the same place, so the true sums are no
+larger.
+
+The tile inside the top
+-----------------------
+
+The top places the tile from three views, listed as the macro ``hsr_tile``
+in signoff/hsr_top.toml: the abstract LEF and the SS, TT and FF Liberty
+views written by flow/hsr_top/tile_views.tcl from the routed tile and its
+SPEF, and the tile's own GDS. The views are written one corner a session,
+because with several corners loaded the fast view takes the slow
+clock-to-output. They are read with the tile's func constraints, less their
+driving cells and case analysis, so ``scan_en`` keeps its arcs for the test
+modes. Whoever places the tile must keep to the following.
+
+* The tiles stand in two columns of four. Tiles 0 to 3 fill the left column
+  and tiles 4 to 7 the right, from south to north. The right column is placed
+  R0 and the left column MY, so every tile's west pins face the centre
+  channel.
+* ``tile_id`` is tied to the tile's number with tie cells. The drain order
+  and the scan chain description both read the number from these ties.
+* The top's tree must reach each tile's ``clk`` pin early by the tile's
+  insertion delay, which the Liberty view carries as its clock tree path.
+  The tile's flops then share the edge of the top's flops, and the spine and
+  drain paths see no skew between the levels.
+* ``rst`` is a synchronous, active-high reset from the spine, registered at
+  the same stages as the beats, and held for at least 16 cycles.
+* ``scan_out`` of a tile toggles in functional mode, so the top gates it with
+  ``scan_en`` before its own pins.
+* The top's M7 straps land on the tile's M6 straps, and no top wire below M7
+  crosses a tile.
+
+The tile's port budgets are derived from the top's floorplan and count from
+the tile's mean register arrival, with a minimum of 0 in every mode
+(constraints/hsr_tile_func.sdc, signoff/hsr_tile.toml). Every tile output is
+driven from a flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile ports
+     - dir
+     - budget max
+     - what the top must meet
+   * - ``beat_valid``, ``beat_data``, ``rst``, ``tile_id``
+     - in
+     - 300 ps
+     - spine register clock-to-output and the channel wire together
+   * - ``drain_valid``, ``drain_data``, ``token``
+     - out
+     - 500 ps
+     - side strip, OR chain and the setup of the register in ``hsr_drain``
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, out
+     - 1.2 ns
+     - the top's 1.0 ns scan budget and up to 200 ps of wire to the upper
+       tile rows
+
+The top's sign-off times the tile by its Liberty view, so its slack leaves
+out paths inside the tile, which the tile's own run covers. make flat-timing
+times both netlists together with each level's SPEF, and its misses are
+listed below.
+
+Hand-off views
+--------------
+
+make handoff writes the views of each level into build/handoff/<level>/,
+from the database that the level's sign-off run read, with a manifest.json
+that gives each file's size, checksum, source stage and commit, and what the
+file rests on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - files
+     - content
+   * - ``<level>.gds``
+     - layout, the top with the tile's GDS merged in
+   * - ``<level>.lef``
+     - abstract
+   * - ``<level>_ss.lib``, ``<level>_tt.lib``, ``<level>_ff.lib``
+     - Liberty timing views, one corner a session
+   * - ``<level>.v``
+     - logical netlist, without physical-only cells
+   * - ``<level>_lvs.v``
+     - netlist with every cell and the supply pins
+   * - ``<level>_ss.spef``, ``<level>_tt.spef``, ``<level>_ff.spef``
+     - parasitics of the sign-off extraction
+   * - ``<level>_func.sdc``, ``<level>_shift.sdc``, ``<level>_capture.sdc``
+     - constraints of each mode, as signed off
+   * - ``<level>_scan_chains.txt``
+     - scan chain description
+   * - ``manifest.json``
+     - list of the files above
+
+The Liberty views are written from the func constraints with ``test_mode`` at
+0, so they stand for the functional clocks. The test modes are timed on the
+netlist with the SPEF and the constraints of the mode. The SDC files source
+/opt/signoff/sdc.tcl for ``at_mean_arrival``, which sets each budget's
+reference at the mean register arrival. A chip flow without that file must
+give the same reference in its own way.
+
+What the views rest on
+----------------------
+
+* fakeram7_256x34 has a typical view only, at 0.7 V and 25 C in its Liberty.
+  The constraints use it at every corner with a 10% derate in place of the
+  usual 5%, and its power is counted at 4 mW a plane. Every timing, power and
+  IR figure of the top is therefore an estimate.
+* The kit has an abstract LEF for the plane and no layout, so the top's GDS
+  holds the plane as an empty cell, which the chip must replace with the
+  memory's own layout.
+* The top's timing rests on the tile's Liberty views, written from the
+  signed-off tile.
+* ASAP7 has one set of extraction rules, so the SPEF of the three corners
+  come from the same RC model.
+
+Known limits
+------------
+
+* Flat timing of the clean rebuild misses setup at SS by 16.4 ps on the
+  spine's ``tile_rst`` into tile 7, where the top's sign-off with the tile's
+  view passes (runs/hsr_closure.rst, signoff/pending).
+* The tiles' flops sit 30 to 42 ps ahead of the top's at SS, against a 25 ps
+  window, with the eight tile pins within 11.9 ps (runs/hsr_closure.rst).
+* The shift-to-capture sequence passes in simulation on the netlists of the
+  previous pass (commit ``ddedcb3``), and the faulty order fails on tiles 6
+  and 7 only; it has not yet run on the rebuild.
+* No sequence is specified for changing ``test_mode``. It is held static in
+  each mode and is never timed.
+* The insertion delays of ``reg_clk`` and the scan clocks are not in any run
+  record.
+* Figures in the tables above that name records of earlier passes are of
+  those databases; runs/hsr_closure.rst gives the rebuild's.

@@ -10,100 +10,93 @@ holds the primitive input, view-1 setup, the spine, control, registers, four
 256 x 34 SRAM planes (fakeram7_256x34) and the resolver. The target is ASAP7
 at 1.125 GHz.
 
-![Routed tile](runs/hsr_tile_route.png) ![Routed top](runs/hsr_top_route.png)
+![Routed top](runs/hsr_top_route.png)
 
-Both levels are signed off: `signoff run signoff/hsr_tile.toml` gives
-**SIGNOFF PASS** (27 checks), and `signoff run signoff/hsr_top.toml` gives
-**SIGNOFF PASS** (29 checks) on the routed top after its ECO stages. Three
-of the project's own checks still miss, each on the pending list with its
-figure (below): flat setup and hold by under 1 ps, and the tile's
-utilization.
+The tile is signed off: `signoff run signoff/hsr_tile.toml` gives **SIGNOFF
+PASS** (26 checks) on the clean rebuild. The top of the same rebuild gives
+**SIGNOFF PASS** (28 checks). The design is not signed off as a whole,
+because two of the project's own checks still miss, each in signoff/pending
+with its figure: flat setup (-16.4 ps at SS on the spine's `tile_rst` into
+tile 7) and the tile clock window (the eight tiles' flops 30 to 42 ps ahead
+of the top's at SS, against 25 ps). Several own checks of the rebuild had not
+finished when this commit was made (see "Closed and open").
 
 ## Targets and results
 
-The tile was built from synthesis to GDS by the scripts of commit
-`48f06c7`. The top was built to 9_final by the scripts of commit `0b9de2a`,
-with its output-port nets renamed on the routed database by
-flow/hsr_top/port_net_names.tcl of commit `ff54fb4`; its ECO stages 10_eco
-and 11_vt then ran on that database with the scripts of commit `c752288`
-(runs/hsr_top_eco.rst). A clean `make signoff` at this commit builds the
-top with the renaming rule in its port buffer step, so its nets are named
-as in the signed-off database from the start. The clock tree stage's procedure
-for delay cells moved to its own file in `0507ef8`, without a change in
-function. Tile figures come from `signoff run signoff/hsr_tile.toml
---record` on build/hsr_tile/10_eco (runs/hsr_tile_rebuild.rst). Top figures
-come from `signoff run signoff/hsr_top.toml --record` on
-build/hsr_top/11_vt; they rest on Liberty views of the tile and on the
-typical-only fakeram7_256x34 model, so they are estimates. Own-check figures
-come from make scan-sim, physical-report, shift-ir and flat-timing on the
-same databases.
+All figures come from the clean rebuild recorded in runs/hsr_closure.rst:
+an empty build folder and make from a fresh clone, with the stages' inputs as
+of the commits listed there (the last build input changed in commit
+`4c9dd2f`). Tile figures
+come from `signoff run signoff/hsr_tile.toml --record` (runs/signoff.csv),
+top figures from `signoff run signoff/hsr_top.toml --record`, and the rest
+from make physical-report, flat-timing, shift-ir, scan-sim and
+scan-capture-sim on the same databases. Top figures rest on Liberty views of
+the tile and on the typical-only fakeram7_256x34 model, so they are
+estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | at least 1,931 pixel-views per 1,000 cycles | 1,976 (259 cycles a screen tile) | top bench, workload |
+| throughput | at least 1,931 pixel-views per 1,000 cycles | 1,976 | top sign-off, bench |
 | token latency | at most 12 cycles | 11 | tile sign-off, bench |
-| tile setup, routed | no violation, 27 ps uncertainty | +12.0 ps func SS; every mode and corner passes | tile sign-off |
-| tile hold, routed | 8 ps uncertainty, no violation | +2.0 ps at FF in every mode | tile sign-off |
-| tile slew | 0.32 ns | 0.236 ns worst at SS | tile sign-off |
-| top setup | as the tile | +9.6 ps func SS, +136.2 TT, +188.8 FF; capture SS +104.0 ps, shift SS +777.7 ps | top sign-off |
-| top hold | as the tile | +4.7 ps at FF in every mode, +19.2 ps at SS | top sign-off |
-| top slew | 0.32 ns | 0.302 ns worst at SS | top sign-off |
-| flat timing | | func SS setup -0.7 ps (spine `tile_rst` into tile 3); hold -0.2 ps at FF in func and capture inside tile 4; shift passes, capture SS passes | make flat-timing |
-| static IR, functional | 3% a rail at 1.25 x power, split top 2.1% and tile 0.3% at 1 x | tile VDD 0.131%, VSS 0.107%; top VDD 1.907%, VSS 1.365% (estimate) | sign-off ir |
-| static IR, shift | tile 0.375% and top 2.625% at 1.25 x shift power | tile VDD 0.195%, VSS 0.230%; top VDD 2.140%, VSS 1.978% | make shift-ir |
-| top power | | 177.7 mW (workload, TT; estimate) | top sign-off |
-| tile power | | 16.93 mW (workload, TT) | tile sign-off |
-| tile port skew | 5% of the period | 25.7 ps at SS | tile sign-off |
-| tile cells | 22,000 planned | 43,135 after synthesis, 48,519 placed logic cells signed off | tile sign-off, make physical-report |
-| tile outline | aspect 1.4 at 60% utilization | 87.9 x 123.1 um, aspect 1.400; 65.6% of the core in cells, 66.1% with taps (fails 60% -3/+5) | make physical-report |
-| die | 160 x 430 um planned | 204.1 x 567.0 um | make physical-report |
-| SLVT share | at most 25% | tile 21.8%, top 19.8% | make physical-report |
-| scan balance | within 5% | 1,682 flops on each tile chain (0%) | make physical-report |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage |
+| tile setup | no violation, 27 ps uncertainty | +23.8 ps func SS, +210.7 TT, +245.4 FF; capture SS +399.9, shift SS +911.6 | tile sign-off |
+| tile hold | 8 ps uncertainty | +4.5 ps at FF, +21.4 SS, +12.7 TT, every mode | tile sign-off |
+| top setup (estimate) | as the tile | +9.3 ps func SS, +136.4 TT, +177.5 FF; capture and shift SS +69.7 | top sign-off |
+| top hold (estimate) | as the tile | +6.1 ps at FF, +28.3 SS, +15.0 TT | top sign-off |
+| slew | 0.32 ns | tile 0.243 ns, top 0.319 ns at SS | sign-off electrical |
+| flat timing | | func SS setup -16.4 ps (`tile_rst` into tile 7), hold +21.1 ps; other modes not finished | make flat-timing |
+| static IR, functional | top 2.1%, tile 0.3% at 1 x | tile VDD 0.136%, VSS 0.134%; top VDD 1.921%, VSS 1.439% (estimate) | sign-off ir |
+| power (TT, workload) | | tile 16.64 mW, top 175.1 mW (estimate) | sign-off power |
+| tile outline | aspect 1.4 at 60%, at most 12,400 um2 | 89.964 x 126.090 um (11,344 um2); 60.6% cells, 61.0% with taps | make physical-report |
+| die | at most 131,000 um2 | 208.170 x 578.880 um (120,505 um2) | top sign-off |
+| SLVT share | at most 25% | tile 21.65%, top 19.3% | make physical-report |
+| tile clock window | tiles' flops within 25 ps of the top's (func) | -30.9 to -41.7 ps at SS, -8.3 to +9.6 ps at FF; pins within 11.9 ps | make physical-report |
+| top insertion and skew, clk | | 638.1 / 680.1 / 719.9 ps, skew 81.8 ps at SS (was 136.3) | make physical-report |
+| tile insertion and skew, clk | | 263.6 / 289.8 / 328.3 ps, skew 64.7 ps at SS | make physical-report |
+| scan balance | within 5% | 1,682 flops on each tile chain | make physical-report |
+| coverage | 90% of lines and branches | 100% at both levels | sign-off coverage |
 
 ## Closed and open
 
 Closed:
-- Specification, review table and reference model; both testbenches pass on
-  the RTL and on the synthesized and routed netlists of both levels;
-  coverage is 100% of lines and branches at both levels and runs in CI.
-- Four-state reset simulation in Icarus at both levels (make reset-sim).
-- Scan shift simulation through all 36 chains on the final netlists of both
-  levels (make scan-sim), which also writes the shift workload.
-- The RTL is frozen at commit `3a5c1c7` ("Sculpin-HSR plan", RTL freeze);
-  it has not changed since.
-- Tile: SIGNOFF PASS, 27 checks, among them timing in every mode at SS, TT
-  and FF, electrical, grid, IR, DRC, LVS, equivalence, crossings, clocks,
-  power, gatesim and mutants.
-- Top: SIGNOFF PASS, 29 checks, among them setup and hold in every mode
-  and corner, electrical, IR, clocks, equivalence, bench, gatesim, mutants,
-  crossings, routing, LVS, DRC and levels (the tile's own run on the same
-  GDS). The routed top of the last pass missed slack, electrical and ir; two
-  ECO stages on its database doubled the M8 and M9 straps, moved 42 drain
-  word flops later by useful skew, split 40 long column hops and swapped 81
-  cells to a faster threshold (runs/hsr_top_eco.rst). Shift IR passes at
-  both levels.
+- Tile utilization at 60% (R13): the chains are stitched again by clock leaf
+  after the tree, so the tile's hold buffers fell from 3,724 to 1,522, and the outline is sized from the measured growth
+  (runs/hsr_closure.rst).
+- The flat setup miss through the drain select (RTL change of commit
+  `96baca2`, for the flat timing report). Both benches, mutants and coverage
+  pass on the new RTL.
+- Tile clock pins balanced: tiles 0 and 1 are no longer 110 ps early; the
+  eight pins lie within 11.9 ps at SS.
+- The flow's port reference now follows the wires as sign-off's does; the
+  swap margin is 10 ps.
+- Twin M8 and M9 straps in the grid stage, long-wire splits in placement, and
+  an ECO stage that only fixes the last misses (runs/hsr_closure.rst).
+- make handoff, make scan-chains, make scan-capture-sim (S4) and make
+  ir-maps exist and were run on the previous databases (good S4 sequence
+  passes, the faulty one fails on tiles 6 and 7 only); they were not yet run
+  on the rebuild.
 
-Open (every sign-off miss is listed in signoff/pending with its figure):
-- Tile utilization 66.1% with taps against the 65% ceiling of 60% (-3/+5):
-  the fanout limit that cured the `scan_en` slew, and the hold repair of the
-  scan paths it lengthened.
-- Flat timing (make flat-timing): setup -0.7 ps at SS on the spine's
-  `tile_rst` into tile 3, and hold -0.2 ps at FF in func and capture inside
-  tile 4 on a scan path (the tile alone reads +2.0 ps); runs/hsr_top_eco.rst
-  has every mode and corner. The capture-mode port misses of the last
-  record came from the flat session's port reference, which now follows the
-  top's own registers as sign-off's does.
-- Tiles 0 and 1 are clocked about 110 ps ahead of the other six (their
-  flops -112 ps from the clk mean at SS).
-- The flow's two-corner sessions read port paths up to 20 ps better than
-  sign-off, one corner a session, does; the threshold swap's 30 ps margin
-  covers it.
-- The shift-to-capture sequence is not simulated.
-- One tile mutant survives: a pass clock gate's clock inverted. The held
-  registers then load half a cycle early, and no register reads them at the
-  edge in between, so no zero-delay bench can see it. It is listed, not
-  removed.
+Open (in signoff/pending where they are sign-off misses):
+- Flat setup -16.4 ps at SS from the spine's `tile_rst` into tile 7's drain
+  `start` register. The top's own sign-off reads that pin at +9.3 ps or
+  better: flat the tile's internal reset tree adds to the launch path.
+- The tiles' flops sit 30 to 42 ps ahead of the top's at SS with extracted
+  wires (within 10 ps at FF): the core's delay chain was set on placement
+  estimates. The trunk was not shortened.
+- Not finished on the rebuild when this commit was made: flat timing other
+  than func SS, scan-sim, scan-capture-sim, shift-ir, ir-maps and make
+  handoff. physical-report in shift mode fails on registers behind clock
+  gates whose test enable is held (OpenSTA passes no edge there), a fault of
+  the script's shift-mode addition.
+- The clean run was not of one commit: fixes landed while it ran, at the
+  commits listed in runs/hsr_closure.rst.
+- One tile mutant survives (a pass clock gate's clock inverted); a bench
+  check that sees it must reach inside the design, which sign-off's design
+  check refuses.
+
+## Release 1.0
+
+Not made. Release 1.0 needs a clean `make signoff` of one commit with
+nothing pending and `make handoff` from it; see "Closed and open".
 
 ## Tools and test
 
@@ -120,9 +113,12 @@ scripts/check_floorplan.tcl; then `signoff run --early` on the placed tile
 and on the top's synthesized netlist. `.ci/run` calls it.
 
 `make signoff` builds both levels to GDS, runs
-`signoff run` on each and then the project's own checks: reset-sim,
-scan-sim (scan chain description and shift simulation), physical-report,
-flat-timing and shift-ir. It takes hours. Stages can be run alone, from
+`signoff run --record` on each (the tile's beside the top's layout) and then
+the project's own checks: reset-sim, scan-sim (scan chain description and
+shift simulation), scan-capture-sim (shift to capture, good and faulty
+sequence), physical-report, flat-timing, shift-ir and ir-maps. It takes
+about four hours on 15 cores. `make handoff` then writes the views of both
+levels into build/handoff/ with a manifest and reads each back. Stages can be run alone, from
 `make tile-synth` to `make tile-gds` (and `make tile-eco`) and `make top-views` to `make top-gds` (through `make top-eco`, the ECO stages 10_eco and 11_vt);
 each reruns when the content of its inputs changes.
 
