@@ -151,8 +151,10 @@ What failed or went unchecked
 * physical-report in shift mode fails on registers behind clock gates with
   the test enable held, where OpenSTA passes no edge. The shift rows were
   added in this pass and need that exception.
-* Not finished when this record was written: flat timing other than func SS,
-  scan-sim, scan-capture-sim, shift-ir, ir-maps and make handoff on the
+* Flat timing in shift passes at SS and FF (setup +44.9 ps, hold +6.1 ps at
+  FF), and the tile's scan-sim passes (66 s).
+* Not finished when this record was written: flat timing in func FF and
+  capture, the top's scan-sim, scan-capture-sim, shift-ir, ir-maps and make handoff on the
   rebuilt databases. The IR maps in runs/ are of the previous databases.
 * The first top sign-off of the rebuild, before the ECO fixes above, was
   SIGNOFF FAIL on slack, clocks and routing.
