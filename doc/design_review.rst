@@ -406,8 +406,9 @@ are estimates.
      - Flat timing (make flat-timing); physical report, on the clean rebuild
        (runs/hsr_closure.rst)
      - Flat setup at SS -16.4 ps from the spine's ``tile_rst`` into tile 7's
-       drain ``start`` register, where the top's sign-off passes; open. Flat
-       hold at SS +21.1 ps; the other modes had not finished. The eight tile
+       drain ``start`` register, where the top's sign-off passes; open. Every
+       other mode and corner passes, worst hold +3.5 ps at FF inside tile 3
+       (the tile alone +4.5 ps). The eight tile
        pins lie within 11.9 ps, but the tiles' flops sit 30 to 42 ps ahead
        of the top's at SS (8 to 10 ps at FF), against the 25 ps window; open.
    * - R12

@@ -132,7 +132,7 @@ Results
      - -16.4 ps (``tile_rst`` into tile 7's drain ``start``)
    * - flat hold, FF
      - -0.2 ps
-     - func SS +21.1 ps; FF not finished at the time of this record
+     - +3.5 ps at FF (tile alone +4.5 ps); every mode passes
    * - tile pins, func SS
      - tiles 0 and 1 at -112 ps from the top's mean
      - pins within 11.9 ps; flops -30.9 to -41.7 ps from the top's mean at SS (FAIL, 25 ps), -8.3 to +9.6 ps at FF
@@ -151,10 +151,10 @@ What failed or went unchecked
 * physical-report in shift mode fails on registers behind clock gates with
   the test enable held, where OpenSTA passes no edge. The shift rows were
   added in this pass and need that exception.
-* Flat timing in shift passes at SS and FF (setup +44.9 ps, hold +6.1 ps at
-  FF), and the tile's scan-sim passes (66 s).
-* Not finished when this record was written: flat timing in func FF and
-  capture, the top's scan-sim, scan-capture-sim, shift-ir, ir-maps and make handoff on the
+* Flat timing passes in func FF, capture and shift at SS and FF. The worst
+  flat hold is +3.5 ps at FF inside tile 3, where the tile alone reads
+  +4.5 ps. scan-sim passes at both levels (66 s and 592 s).
+* Not finished when this record was written: scan-capture-sim, shift-ir, ir-maps and make handoff on the
   rebuilt databases. The IR maps in runs/ are of the previous databases.
 * The first top sign-off of the rebuild, before the ECO fixes above, was
   SIGNOFF FAIL on slack, clocks and routing.

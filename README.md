@@ -43,7 +43,7 @@ estimates.
 | top setup (estimate) | as the tile | +9.3 ps func SS, +136.4 TT, +177.5 FF; capture and shift SS +69.7 | top sign-off |
 | top hold (estimate) | as the tile | +6.1 ps at FF, +28.3 SS, +15.0 TT | top sign-off |
 | slew | 0.32 ns | tile 0.243 ns, top 0.319 ns at SS | sign-off electrical |
-| flat timing | | func SS setup -16.4 ps (`tile_rst` into tile 7), hold +21.1 ps; shift SS and FF pass (setup +44.9, hold +6.1 ps at FF); func FF and capture not finished | make flat-timing |
+| flat timing | | func SS setup -16.4 ps (`tile_rst` into tile 7), hold +21.1 ps; func FF, capture and shift at SS and FF pass (worst hold +3.5 ps at FF inside tile 3, the tile alone +4.5) | make flat-timing |
 | static IR, functional | top 2.1%, tile 0.3% at 1 x | tile VDD 0.136%, VSS 0.134%; top VDD 1.921%, VSS 1.439% (estimate) | sign-off ir |
 | power (TT, workload) | | tile 16.64 mW, top 175.1 mW (estimate) | sign-off power |
 | tile outline | aspect 1.4 at 60%, at most 12,400 um2 | 89.964 x 126.090 um (11,344 um2); 60.6% cells, 61.0% with taps | make physical-report |
@@ -82,8 +82,7 @@ Open (in signoff/pending where they are sign-off misses):
 - The tiles' flops sit 30 to 42 ps ahead of the top's at SS with extracted
   wires (within 10 ps at FF): the core's delay chain was set on placement
   estimates. The trunk was not shortened.
-- Not finished on the rebuild when this commit was made: flat timing in
-  func FF and capture, the top's scan-sim (the tile's passed), scan-capture-sim, shift-ir, ir-maps and make
+- Not finished on the rebuild when this commit was made: scan-capture-sim, shift-ir, ir-maps and make
   handoff. physical-report in shift mode fails on registers behind clock
   gates whose test enable is held (OpenSTA passes no edge there), a fault of
   the script's shift-mode addition.
