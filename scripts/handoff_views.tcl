@@ -53,6 +53,13 @@ set_propagated_clock [all_clocks]
 
 # TIMING VIEW
 write_timing_model -library_name ${level}_$corner -cell_name $level $out/${level}_$corner.lib
+# write_timing_model leaves out the derates. The tile's view, whose checks all relate to clk, gets
+# them from scripts/view_checks.tcl; the top's view, with several clocks, keeps the underated
+# checks, as doc/integration.rst says.
+if {$level eq "hsr_tile"} {
+  source [file dirname [info script]]/view_checks.tcl
+  fix_view_checks $out/${level}_$corner.lib clk {}
+}
 puts "HANDOFF $level: wrote ${level}_$corner.lib"
 if {$corner ne "ss"} {
   exit

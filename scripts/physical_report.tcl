@@ -326,6 +326,13 @@ if {[info exists ::env(REPORT_SPEF)] && $::env(REPORT_SPEF) ne ""} {
 }
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
+  # With scan_en held at 1, as in shift, OpenSTA passes no rising edge through a clock gate
+  # whose test enable is then constant, and the registers behind the gates get no arrival. The
+  # clock paths do not depend on scan_en, so in shift the insertion is measured with scan_en
+  # free; every other check of this report reads no data path.
+  if {[string match *_shift.sdc $sdc]} {
+    unset_case_analysis [get_ports scan_en]
+  }
 } else {
   fail "no clock tree: a clock net drives $largest clock pins"
 }
@@ -382,29 +389,27 @@ foreach clock $measured {
 }
 
 # TILE CLOCK PINS
-# The top's tree reaches each tile's clk pin early by the tile's own insertion delay, taken
-# from its timing view, so that tile flops and top flops share one edge.
+# The top's tree reaches each tile's clk pin early by the tile's own insertion delay, so that
+# tile flops and top flops share one edge. The insertion is the mean late arrival at the tile's
+# registers with the constraints' derates, written beside its views by
+# flow/hsr_top/tile_views.tcl, and measured as this report measures the top's registers. (The
+# view's min and max_clock_tree_path carry no derates.)
 if {$level eq "hsr_top" && $::clock_tree_built} {
-  set source [open $tile_lib]
-  set text [read $source]
-  close $source
-  set tile_insertion ""
-  if {![regexp {time_unit\s*:\s*"1(ps|ns)"} $text -> unit]} {
-    puts "PHYSICAL FAIL no time_unit of 1ps or 1ns in [file tail $tile_lib]"
-    exit 1
-  }
-  set scale [expr {$unit eq "ns" ? 1000.0 : 1.0}]
-  foreach side {min max} {
-    set pattern [string map [list SIDE $side] {timing_type : SIDE_clock_tree_path;\s*cell_rise\([^)]*\) \{\s*values\("([^"]+)"}]
-    if {![regexp $pattern $text -> value]} {
-      fail "no ${side}_clock_tree_path in [file tail $tile_lib]"
-      continue
+  set insertion_file [file rootname $tile_lib].insertion
+  set insertion ""
+  if {![file readable $insertion_file]} {
+    fail "$insertion_file cannot be read"
+  } else {
+    set source [open $insertion_file]
+    set text [read $source]
+    close $source
+    if {![regexp -line {^mean_insertion_ps ([0-9.]+)$} $text -> insertion]} {
+      fail "no mean_insertion_ps in [file tail $insertion_file]"
+      set insertion ""
     }
-    dict set tile_insertion $side [expr {$scale * [lindex [split $value ", "] 0]}]
   }
-  if {[dict size $tile_insertion] == 2} {
-    set insertion [expr {([dict get $tile_insertion min] + [dict get $tile_insertion max]) / 2}]
-    row "tile insertion" "[ps $insertion] ps from its view" "" report
+  if {$insertion ne ""} {
+    row "tile insertion" "[ps $insertion] ps, mean of its registers ([file tail $insertion_file])" "" report
     # Tiles are held to the top's main clock of the mode, the one with the most registers.
     set main ""
     dict for {name figures} $clock_means {

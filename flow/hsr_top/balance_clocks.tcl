@@ -34,13 +34,13 @@ foreach inst [$block getInsts] {
 }
 puts "BALANCE removed [llength $delay_buffers] delay buffers of the tree builder, $bypassed of them by odb"
 
-proc tile_insertion {view} {
-  set source [open $view]
+# The tile's mean register insertion at SS, with derates, written beside its views
+proc tile_insertion {file} {
+  set source [open $file]
   set text [read $source]
   close $source
-  set pattern {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}
-  if {![regexp $pattern $text -> value]} {
-    error "$view has no max_clock_tree_path"
+  if {![regexp -line {^mean_insertion_ps ([0-9.]+)$} $text -> value]} {
+    error "$file has no mean_insertion_ps"
   }
   return $value
 }
@@ -232,7 +232,7 @@ balance_subtrees core_clk
 balance_subtrees register_clk
 estimate_parasitics -placement
 set tile_pins [concat {*}[dict values $pairs]]
-set tiles [expr {[mean_arrival $tile_pins] + [tile_insertion $::tile_views/hsr_tile_ss.lib]}]
+set tiles [expr {[mean_arrival $tile_pins] + [tile_insertion $::tile_views/hsr_tile_ss.insertion]}]
 puts [format "BALANCE tile clk pins at %.1f ps, tile flops at %.1f ps" [mean_arrival $tile_pins] $tiles]
 set core [delay_root core_clk [flop_clock_pins clk] $tiles]
 delay_root register_clk [flop_clock_pins reg_clk] $core

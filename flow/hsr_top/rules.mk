@@ -15,7 +15,8 @@ TOP_OPENROAD  = $(TOP_ENV) openroad -no_splash -exit -threads $(TOP_CORES)
 TOP_RTL       = $(filter-out rtl/hsr_tile.sv rtl/hsr_tile_in.sv rtl/hsr_tile_drain.sv rtl/hsr_evaluator.sv, \
                   $(sort $(wildcard rtl/*.sv)))
 TOP_SDC       = constraints/hsr_top_repair.sdc
-TILE_VIEW_FILES = $(TILE_VIEWS)/hsr_tile.lef $(foreach corner,ss tt ff,$(TILE_VIEWS)/hsr_tile_$(corner).lib)
+TILE_VIEW_FILES = $(TILE_VIEWS)/hsr_tile.lef $(foreach corner,ss tt ff,$(TILE_VIEWS)/hsr_tile_$(corner).lib \
+                                                $(TILE_VIEWS)/hsr_tile_$(corner).insertion)
 
 .PHONY: top-views top-synth top-floorplan top-pdn top-scan top-place top-report top-image top-clock-image top-channel top-check top-clean
 
@@ -26,15 +27,17 @@ TILE_VIEW_FILES = $(TILE_VIEWS)/hsr_tile.lef $(foreach corner,ss tt ff,$(TILE_VI
 top-views: $(TILE_VIEW_FILES)
 
 $(TOP_STAMPS)/views: $(TILE_VIEW_DB) $(wildcard $(basename $(TILE_VIEW_DB)).spef) $(TILE_VIEW_SDC) \
-                     $(TOP_FLOW)/tile_views.tcl $(TOP_FLOW)/libraries.tcl FORCE
+                     $(TOP_FLOW)/tile_views.tcl $(TOP_FLOW)/libraries.tcl scripts/view_checks.tcl FORCE
 	$(call stamp)
 
+# One session a corner, the three side by side; any that fails fails the rule.
 $(TILE_VIEW_FILES) &: $(TOP_STAMPS)/views
 	mkdir -p $(TILE_VIEWS) $(TOP_BUILD)/logs
-	for corner in ss tt ff; do \
+	pids=""; for corner in ss tt ff; do \
 	  TILE_DB=$(abspath $(TILE_VIEW_DB)) TILE_SDC=$(abspath $(TILE_VIEW_SDC)) TILE_CORNER=$$corner \
-	    $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/tile_views_$$corner.log $(TOP_FLOW)/tile_views.tcl || exit 1; \
-	done
+	    $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/tile_views_$$corner.log $(TOP_FLOW)/tile_views.tcl & \
+	  pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
 
 # SYNTHESIS
 TOP_ORFS         = $(abspath $(TOP_SCRATCH))/orfs

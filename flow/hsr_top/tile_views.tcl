@@ -82,8 +82,53 @@ if {$clock_loads <= 64} {
 }
 puts "tile views: $corner corner, clock port drives $clock_loads pins"
 
+# PIN SLEWS
+# In the routed top of the closure rebuild, the tiles' clk pins saw 41 to 53 ps at SS and the
+# spine's data pins 26 to 42 ps. The insertion below and the view's checks take 45 ps on clk and
+# 30 ps on the inputs, at every corner; with no transition set, the tile's tree took 13.8 ps less.
+set pin_slews {clk 45 rst 30 tile_id* 30 beat_valid 30 beat_data* 30 scan_en 30 scan_in* 30}
+
 # VIEWS
+# The model is written before any other timing query of the session: written after one (the
+# insertion below), the same tile's clock-to-output arcs came out 46.5 ps later at every load,
+# where the tile's own timing of drain_data[47] agrees with the arcs written first.
 write_timing_model -library_name hsr_tile_$corner -cell_name hsr_tile $views/hsr_tile_$corner.lib
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $views/hsr_tile.lef
 }
+
+# INSERTION
+# The insertion delay that the top's tree leads each tile's clk pin by: the mean late arrival at
+# the tile's registers, with the constraints' derates and the clk pin's slew above, measured as
+# the top's own registers are (flow/hsr_top/balance_clocks.tcl, make physical-report). The
+# view's max_clock_tree_path has no derates and is the latest register's.
+set_input_transition [dict get $pin_slews clk] [get_ports clk]
+set total 0.0
+set count 0
+set unreached 0
+foreach pin [all_registers -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e9} {
+    incr unreached
+    continue
+  }
+  set total [expr {$total + $arrival}]
+  incr count
+}
+set_input_transition 0 [get_ports clk]
+if {!$count || $unreached} { error "$unreached of [expr {$count + $unreached}] register clock pins have no arrival" }
+set sink [open $views/hsr_tile_$corner.insertion w]
+puts $sink [format "mean_insertion_ps %.2f\nregisters %d" [expr {$total / $count}] $count]
+close $sink
+puts [format "tile views: mean insertion %.1f ps at %d registers" [expr {$total / $count}] $count]
+
+# The checks get the derates that write_timing_model leaves out (scripts/view_checks.tcl).
+source $::env(PROJECT_ROOT)/scripts/view_checks.tcl
+fix_view_checks $views/hsr_tile_$corner.lib clk $pin_slews
+# fix_view_checks leaves the session without derates, as write_timing_model sees it. The clock
+# pin's slew is added to the clock-to-output arcs by what it adds to the tree's mean.
+set without [view_mean_insertion]
+set_input_transition [dict get $pin_slews clk] [get_ports clk]
+set with [view_mean_insertion]
+set_input_transition 0 [get_ports clk]
+shift_view_outputs $views/hsr_tile_$corner.lib [expr {$with - $without}]
