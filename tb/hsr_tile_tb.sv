@@ -5,6 +5,7 @@ module hsr_tile_tb;
   localparam int TOKEN_DELAY  = 1 + PASSES + 7;  // beat 0 at the pin to token at the pin
   localparam int DRAIN_DELAY  = 3;
   localparam int DRAIN_PIXELS = 256;
+  localparam int WORKLOAD_SCREENS = 10;
   localparam int NEVER        = -1000000;
 
   // DUT
@@ -203,6 +204,7 @@ module hsr_tile_tb;
   int     tail_pixels_shown = 0;
   int     tokens_dropped = 0;
   int     beats_after_reset = 0;
+  int     tight_turns = 0;        // screen tile started PASSES cycles after the last one
 
   function automatic bit depth_test(longint func, longint new_depth, longint reference);
     case (func)
@@ -468,6 +470,7 @@ module hsr_tile_tb;
   int  next_tile_id = 0;
   bit  noisy_idle = 1'b0;
   int  last_beat0 = NEVER;
+  int  screen_end_beat0 = NEVER;
   int  drain_due = NEVER;
   int  drain_end = NEVER;
   bit  screen_open = 1'b0;
@@ -511,6 +514,7 @@ module hsr_tile_tb;
       valid = random64() % 2 == 0;
       data = random_word();
       last_beat0 = NEVER;
+      screen_end_beat0 = NEVER;
       drain_due = NEVER;
       drain_end = NEVER;
       screen_open = 1'b0;
@@ -596,8 +600,13 @@ module hsr_tile_tb;
       return;
     end
 
+    if (first && last_beat0 == screen_end_beat0 + PASSES) begin
+      tight_turns++;
+    end
+
     screen_open = !p.last;
     if (p.last) begin
+      screen_end_beat0 = last_beat0;
       drain_due = last_beat0 + TOKEN_DELAY + drain_wait;
       drain_end = drain_due + DRAIN_DELAY + DRAIN_PIXELS - 1;
     end
@@ -752,13 +761,19 @@ module hsr_tile_tb;
 
   // TESTS
   task automatic run_workload();
-    for (int s = 0; s < 10; s++) begin
+    for (int s = 0; s < WORKLOAD_SCREENS; s++) begin
       for (int k = 0; k < 64; k++) begin
         send(workload_primitive(k), PASSES, 0);
       end
     end
     flush();
     $display("FIGURE token_latency_cycles %0d", worst_latency);
+
+    // At this spacing the first pass of the new screen tile is written on the
+    // clock edge at which the finished one is copied into the drain buffer.
+    if (tight_turns != WORKLOAD_SCREENS - 1) begin
+      fail($sformatf("stimulus started %0d of %0d screen tiles at the tightest spacing", tight_turns, WORKLOAD_SCREENS - 1));
+    end
   endtask
 
   task automatic run_random();
@@ -1126,6 +1141,7 @@ module hsr_tile_tb;
              resets_done, beats_after_reset, drains_cut, tokens_dropped);
     $display("drain pixels due in a reset's first cycle %0d, shown %0d",
              tail_pixels, tail_pixels_shown);
+    $display("screen tiles started at the tightest spacing %0d", tight_turns);
     if (drains_done == 0 || pixels_checked == 0 || primitives_done == 0 || valid_words == 0) begin
       fail("nothing was checked");
     end
