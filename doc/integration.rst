@@ -460,7 +460,17 @@ SPEF, and the tile's own GDS. The views are written one corner a session,
 because with several corners loaded the fast view takes the slow
 clock-to-output. They are read with the tile's func constraints, less their
 driving cells and case analysis, so ``scan_en`` keeps its arcs for the test
-modes. Whoever places the tile must keep to the following.
+modes.
+
+write_timing_model leaves out the constraints' 5% derates and takes no slew
+at the ports. scripts/view_checks.tcl therefore measures every setup and
+hold check again in the tile's own session, with the derates and with 45 ps
+at ``clk`` and 30 ps at the inputs (the slews of the routed top), and writes
+those values into the view. The same script first measures the checks
+without derates and slews and stops unless they equal the written ones
+within 0.5 ps. The clock-to-output arcs are moved by what the 45 ps clock
+slew adds to the tile's tree (12.4 ps at SS, 7.7 ps at FF); the top applies
+its own derates to them. Whoever places the tile must keep to the following.
 
 * The tiles stand in two columns of four. Tiles 0 to 3 fill the left column
   and tiles 4 to 7 the right, from south to north. The right column is placed
@@ -469,7 +479,11 @@ modes. Whoever places the tile must keep to the following.
 * ``tile_id`` is tied to the tile's number with tie cells. The drain order
   and the scan chain description both read the number from these ties.
 * The top's tree must reach each tile's ``clk`` pin early by the tile's
-  insertion delay, which the Liberty view carries as its clock tree path.
+  insertion delay: the mean late arrival at its registers, with derates and
+  the 45 ps clock slew (280.4 ps at SS, 209.3 ps at TT, 168.1 ps at FF). It
+  is written beside the views (``hsr_tile_<corner>.insertion``). The view's
+  clock tree paths have no derates and give the earliest and latest
+  register.
   The tile's flops then share the edge of the top's flops, and the spine and
   drain paths see no skew between the levels.
 * ``rst`` is a synchronous, active-high reset from the spine, registered at
@@ -560,7 +574,12 @@ What the views rest on
   holds the plane as an empty cell, which the chip must replace with the
   memory's own layout.
 * The top's timing rests on the tile's Liberty views, written from the
-  signed-off tile.
+  signed-off tile, with derated checks and the routed top's pin slews as
+  described above.
+* In the hand-off folder, the tile's Liberty views carry derated checks at
+  zero slew. The top's views keep write_timing_model's checks, which leave
+  out the 5% derates inside the top, so a chip flow must add that margin at
+  the top's ports.
 * ASAP7 has one set of extraction rules, so the SPEF of the three corners
   come from the same RC model.
 
