@@ -371,6 +371,22 @@ and in the flow.
      - The difference is real at the top, so the tile's hold margin went
        from 5 to 10 ps.
      - make flat-timing, FF.
+   * - L13
+     - Flat timing read into-tile setup 27.6 ps and out-of-tile setup
+       14.9 ps worse than the top's sign-off on the tile's view.
+       write_timing_model leaves out the derates (the view asked 131.2 ps
+       of setup on ``rst`` where the derated paths ask 162.3 ps) and took no
+       slew at ``clk`` (12.4 ps of tree at SS). The balance aimed at the
+       view's latest register, the physical report at the midpoint of its
+       clock tree paths, and the tile window failed on the report's figure.
+     - scripts/view_checks.tcl writes derated checks with the routed top's
+       pin slews into the view, after proving its measurement against the
+       written values, and moves the clock-to-output arcs by the clock
+       slew's share. The balance and the report use the tile's mean
+       register insertion with derates (280.4 ps at SS).
+     - The new view on the old routed top, against flat timing; make
+       flat-timing and physical-report on the top rebuilt on it
+       (runs/hsr_views.rst).
 
 Results so far
 --------------
@@ -403,14 +419,15 @@ are estimates.
        repair stopped (GRT-0232) on the west edge beside the primitive
        input. Detailed route ended with no violation.
    * - R11
-     - Flat timing (make flat-timing); physical report, on the clean rebuild
-       (runs/hsr_closure.rst)
-     - Flat setup at SS -16.4 ps from the spine's ``tile_rst`` into tile 7's
-       drain ``start`` register, where the top's sign-off passes; open. Every
-       other mode and corner passes, worst hold +3.5 ps at FF inside tile 3
-       (the tile alone +4.5 ps). The eight tile
-       pins lie within 11.9 ps, but the tiles' flops sit 30 to 42 ps ahead
-       of the top's at SS (8 to 10 ps at FF), against the 25 ps window; open.
+     - Flat timing (make flat-timing) and physical report on the top rebuilt
+       on the corrected tile views (runs/hsr_views.rst)
+     - Flat setup at SS +10.7 ps in func, where the top on the view reads
+       +10.8 ps. Capture at SS misses by 1.5 ps on ``scan_en`` into tile 3;
+       open. Every other mode and corner passes, worst hold +3.1 ps at FF.
+       The tiles' flops lie -4.0 to -11.9 ps from the top's mean at SS and
+       +2.2 to +23.2 ps at FF, within the 25 ps window. The top's sign-off
+       fails on port skew (100.4 ps against 44.4 ps) from the ECO's useful
+       skew; open.
    * - R12
      - Top sign-off IR
      - VDD 1.907% and VSS 1.365% against the top's 2.1% share, worst at the

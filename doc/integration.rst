@@ -586,14 +586,14 @@ What the views rest on
 Known limits
 ------------
 
-* Flat timing of the clean rebuild misses setup at SS by 16.4 ps on the
-  spine's ``tile_rst`` into tile 7, where the top's sign-off with the tile's
-  view passes (runs/hsr_closure.rst, signoff/pending).
-* The tiles' flops sit 30 to 42 ps ahead of the top's at SS, against a 25 ps
-  window, with the eight tile pins within 11.9 ps (runs/hsr_closure.rst).
+* The top's sign-off fails on port skew: the ECO stage's useful skew put
+  ``u_resolver/disp_count[2]`` 100.4 ps from the port registers' mean at SS,
+  against 44.4 ps (runs/hsr_views.rst, signoff/pending).
+* Flat capture setup at SS misses by 1.5 ps on ``scan_en`` into tile 3,
+  where the top on the tile's view reads +3.7 ps.
 * The shift-to-capture sequence passes in simulation on the netlists of the
-  previous pass (commit ``ddedcb3``), and the faulty order fails on tiles 6
-  and 7 only; it has not yet run on the rebuild.
+  run of runs/hsr_views.rst. The faulty order fails on tiles 6 and 7 and on 2
+  of the 71 core flops fed from ``scan_clk3`` flops, and nowhere else.
 * No sequence is specified for changing ``test_mode``. It is held static in
   each mode and is never timed.
 * The insertion delays of ``reg_clk`` and the scan clocks are not in any run

@@ -273,3 +273,12 @@ fakeram7_256x34 model, so they are estimates.
      - 0
      - not kept
      - Closure pass: clean rebuild of both levels
+   * - top on the corrected tile views (commit ``fba0edc``), tile of the clean rebuild
+     - GDS, full sign-off FAIL (clocks, port skew)
+     - +3.7
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - not kept
+     - Tile views with derates, and the top rebuilt on them (hsr_views.rst)

@@ -13,26 +13,23 @@ at 1.125 GHz.
 ![Routed top](runs/hsr_top_route.png)
 
 The tile is signed off: `signoff run signoff/hsr_tile.toml` gives **SIGNOFF
-PASS** (26 checks) on the clean rebuild. The top of the same rebuild gives
-**SIGNOFF PASS** (28 checks). The design is not signed off as a whole,
-because two of the project's own checks still miss, each in signoff/pending
-with its figure: flat setup (-16.4 ps at SS on the spine's `tile_rst` into
-tile 7) and the tile clock window (the eight tiles' flops 30 to 42 ps ahead
-of the top's at SS, against 25 ps). Several own checks of the rebuild had not
-finished when this commit was made (see "Closed and open").
+PASS** (26 checks). The top is not: on the tile's corrected views it gives
+**SIGNOFF FAIL** on one check, clocks, because the ECO stage's useful skew
+moved a port register 100.4 ps from the port registers' mean, against
+44.4 ps. Flat timing now passes everywhere but capture at SS (-1.5 ps on
+`scan_en` into tile 3), and the tile clock window passes. Both misses are in
+signoff/pending with their figures. The design is not signed off.
 
 ## Targets and results
 
-All figures come from the clean rebuild recorded in runs/hsr_closure.rst:
-an empty build folder and make from a fresh clone, with the stages' inputs as
-of the commits listed there (the last build input changed in commit
-`4c9dd2f`). Tile figures
-come from `signoff run signoff/hsr_tile.toml --record` (runs/signoff.csv),
-top figures from `signoff run signoff/hsr_top.toml --record`, and the rest
-from make physical-report, flat-timing, shift-ir, scan-sim and
-scan-capture-sim on the same databases. Top figures rest on Liberty views of
-the tile and on the typical-only fakeram7_256x34 model, so they are
-estimates.
+Tile figures come from the clean rebuild of runs/hsr_closure.rst (stages at
+commit `a271902`; its inputs are unchanged at `fba0edc`, and its sign-off
+passed again in this run). Top figures and the own checks come from the run
+of runs/hsr_views.rst: the top rebuilt from its views to GDS at commit
+`fba0edc` by `make signoff`, then `signoff run signoff/hsr_top.toml --record`
+(runs/signoff.csv), make physical-report, flat-timing, reset-sim, scan-sim
+and scan-capture-sim. Top figures rest on Liberty views of the tile and on
+the typical-only fakeram7_256x34 model, so they are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -40,17 +37,17 @@ estimates.
 | token latency | at most 12 cycles | 11 | tile sign-off, bench |
 | tile setup | no violation, 27 ps uncertainty | +23.8 ps func SS, +210.7 TT, +245.4 FF; capture SS +399.9, shift SS +911.6 | tile sign-off |
 | tile hold | 8 ps uncertainty | +4.5 ps at FF, +21.4 SS, +12.7 TT, every mode | tile sign-off |
-| top setup (estimate) | as the tile | +9.3 ps func SS, +136.4 TT, +177.5 FF; capture and shift SS +69.7 | top sign-off |
-| top hold (estimate) | as the tile | +6.1 ps at FF, +28.3 SS, +15.0 TT | top sign-off |
-| slew | 0.32 ns | tile 0.243 ns, top 0.319 ns at SS | sign-off electrical |
-| flat timing | | func SS setup -16.4 ps (`tile_rst` into tile 7), hold +21.1 ps; func FF, capture and shift at SS and FF pass (worst hold +3.5 ps at FF inside tile 3, the tile alone +4.5) | make flat-timing |
-| static IR, functional | top 2.1%, tile 0.3% at 1 x | tile VDD 0.136%, VSS 0.134%; top VDD 1.921%, VSS 1.439% (estimate) | sign-off ir |
-| power (TT, workload) | | tile 16.64 mW, top 175.1 mW (estimate) | sign-off power |
+| top setup (estimate) | as the tile | +10.8 ps func SS, +153.1 TT, +207.3 FF; capture SS +3.7, shift SS +89.6 | top sign-off |
+| top hold (estimate) | as the tile | +3.1 ps func FF, +25.9 SS, +13.9 TT; +2.0 at FF in shift and capture | top sign-off |
+| slew | 0.32 ns | tile 0.243 ns, top 0.302 ns at SS | sign-off electrical |
+| flat timing | | func SS setup +10.7 ps (the top on the view +10.8); capture SS -1.5 ps (`scan_en` into tile 3); func FF, shift SS and FF, capture FF pass; worst hold +3.1 ps at FF | make flat-timing |
+| static IR, functional | top 2.1%, tile 0.3% at 1 x | tile VDD 0.136%, VSS 0.134%; top VDD 1.93%, VSS 1.44% (estimate) | sign-off ir |
+| power (TT, workload) | | tile 16.64 mW, top 175.3 mW (estimate) | sign-off power |
 | tile outline | aspect 1.4 at 60%, at most 12,400 um2 | 89.964 x 126.090 um (11,344 um2); 60.6% cells, 61.0% with taps | make physical-report |
 | die | at most 131,000 um2 | 208.170 x 578.880 um (120,505 um2) | top sign-off |
-| SLVT share | at most 25% | tile 21.65%, top 19.3% | make physical-report |
-| tile clock window | tiles' flops within 25 ps of the top's (func) | -30.9 to -41.7 ps at SS, -8.3 to +9.6 ps at FF; pins within 11.9 ps | make physical-report |
-| top insertion and skew, clk | | 638.1 / 680.1 / 719.9 ps, skew 81.8 ps at SS (was 136.3) | make physical-report |
+| SLVT share | at most 25% | tile 21.65%, top 20.11% | make physical-report |
+| tile clock window | tiles' flops within 25 ps of the top's (func) | -4.0 to -11.9 ps at SS, +2.2 to +23.2 ps at FF | make physical-report |
+| top insertion and skew, clk | | 626.7 / 676.4 / 782.1 ps, skew 155.4 ps at SS; port skew 100.4 ps against 44.4 (FAIL) | make physical-report, top sign-off |
 | tile insertion and skew, clk | | 263.6 / 289.8 / 328.3 ps, skew 64.7 ps at SS | make physical-report |
 | scan balance | within 5% | 1,682 flops on each tile chain | make physical-report |
 | coverage | 90% of lines and branches | 100% at both levels | sign-off coverage |
@@ -58,39 +55,43 @@ estimates.
 ## Closed and open
 
 Closed:
-- Tile utilization at 60% (R13): the chains are stitched again by clock leaf
-  after the tree, so the tile's hold buffers fell from 3,724 to 1,522, and the outline is sized from the measured growth
-  (runs/hsr_closure.rst).
-- The flat setup miss through the drain select (RTL change of commit
-  `96baca2`, for the flat timing report). Both benches, mutants and coverage
-  pass on the new RTL.
-- Tile clock pins balanced: tiles 0 and 1 are no longer 110 ps early; the
-  eight pins lie within 11.9 ps at SS.
-- The flow's port reference now follows the wires as sign-off's does; the
-  swap margin is 10 ps.
-- Twin M8 and M9 straps in the grid stage, long-wire splits in placement, and
-  an ECO stage that only fixes the last misses (runs/hsr_closure.rst).
-- make handoff, make scan-chains, make scan-capture-sim (S4) and make
-  ir-maps exist and were run on the previous databases (good S4 sequence
-  passes, the faulty one fails on tiles 6 and 7 only); they were not yet run
-  on the rebuild.
+- Tile utilization at 60% (R13): 60.6% cells, 61.0% with taps, from the
+  clean rebuild (runs/hsr_closure.rst).
+- The tile's Liberty views carry derated checks, the clock pin's slew and a
+  clock-to-output shift for it (scripts/view_checks.tcl). On the same routed
+  top, the view now reads within 2 ps of flat timing; it read 15 to 28 ps
+  better before (runs/hsr_views.rst).
+- Flat func setup at SS passes (+10.7 ps, was -16.4 ps).
+- Tile clock window: the balance and the report use the tile's mean register
+  insertion with derates, and every tile's flops lie within 25 ps of the
+  top's at SS and FF.
+- physical-report passes in shift at both levels.
+- The surviving tile mutant (evaluator 9, pass 3 gate clock inverted) is
+  equivalent at the tile's ports under every stimulus the interface allows:
+  a pass-3 write would meet the drain snapshot only with a beat 0 one cycle
+  after the previous one. The tile bench now checks that its workload starts
+  every screen tile at the tightest spacing, where a pass-0 gate with an
+  inverted clock fails every run. This rests on that argument and on
+  simulation, not on a proof.
+- scan-capture-sim (S4) on this run: the good sequence has no mismatch; the
+  faulty one fails on tiles 6 and 7 and on 2 core flops fed from
+  `scan_clk3` flops. Tile shift IR: VDD 0.173%, VSS 0.207% against 0.375%.
+- make handoff wrote and read back 14 files a level from this run; it
+  reports HANDOFF FAIL, as it must, on the top's sign-off verdict.
 
 Open (in signoff/pending where they are sign-off misses):
-- Flat setup -16.4 ps at SS from the spine's `tile_rst` into tile 7's drain
-  `start` register. The top's own sign-off reads that pin at +9.3 ps or
-  better: flat the tile's internal reset tree adds to the launch path.
-- The tiles' flops sit 30 to 42 ps ahead of the top's at SS with extracted
-  wires (within 10 ps at FF): the core's delay chain was set on placement
-  estimates. The trunk was not shortened.
-- Not finished on the rebuild when this commit was made: scan-capture-sim, shift-ir, ir-maps and make
-  handoff. physical-report in shift mode fails on registers behind clock
-  gates whose test enable is held (OpenSTA passes no edge there), a fault of
-  the script's shift-mode addition.
-- The clean run was not of one commit: fixes landed while it ran, at the
-  commits listed in runs/hsr_closure.rst.
-- One tile mutant survives (a pass clock gate's clock inverted); a bench
-  check that sees it must reach inside the design, which sign-off's design
-  check refuses.
+- Top sign-off, clocks: the ECO stage's useful skew put
+  `u_resolver/disp_count[2]` four delay cells later, 100.4 ps from the port
+  registers' mean at SS against 44.4 ps. The useful skew must be capped at
+  that window; that cap is not written yet. The same cells raise the top's
+  skew at SS from 81.8 to 155.4 ps.
+- Flat capture setup at SS: -1.5 ps on `scan_en` into tile 3, where the top
+  on the view reads +3.7 ps.
+- The runs were not of one commit from an empty build folder: the tile comes
+  from the rebuild at `a271902`, the top from `fba0edc`.
+- The trunk was not shortened.
+- shift-ir and ir-maps had not finished on this run when this commit was
+  made; the IR maps in runs/ are of an earlier run.
 
 ## Release 1.0
 
