@@ -126,9 +126,36 @@ The tile is that of the rebuild and its sign-off gave SIGNOFF PASS again
 case passed. scan-capture-sim passed: the good sequence unloaded with no
 mismatch, and the faulty one failed on tiles 6 and 7 (1,307 and 1,546
 mismatches) and on 2 of the 71 core flops fed from ``scan_clk3`` flops.
-shift-ir on the tile read VDD 0.173% and VSS 0.207% against 0.375%; the
-top's shift-ir and the IR maps had not finished when this record was
-written.
+make shift-ir and ir-maps passed. The maps in runs/ are of this run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, workload
+     - VDD
+     - VSS
+     - limit
+     - worst place
+   * - tile, functional
+     - 0.136%
+     - 0.134%
+     - 0.3%
+     - ``clkbuf_3_3__f_clk_regs``
+   * - tile, shift at 1.25 x
+     - 0.173%
+     - 0.207%
+     - 0.375%
+     - the drain buffer's clock buffers
+   * - top, functional
+     - 1.931%
+     - 1.439%
+     - 2.1%
+     - plane ``u_plane_bank1_view1`` (VDD), tile 7 (VSS)
+   * - top, shift at 1.25 x
+     - 2.227%
+     - 2.122%
+     - 2.625%
+     - as functional
 
 What failed or went unchecked
 -----------------------------

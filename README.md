@@ -27,8 +27,8 @@ commit `a271902`; its inputs are unchanged at `fba0edc`, and its sign-off
 passed again in this run). Top figures and the own checks come from the run
 of runs/hsr_views.rst: the top rebuilt from its views to GDS at commit
 `fba0edc` by `make signoff`, then `signoff run signoff/hsr_top.toml --record`
-(runs/signoff.csv), make physical-report, flat-timing, reset-sim, scan-sim
-and scan-capture-sim. Top figures rest on Liberty views of the tile and on
+(runs/signoff.csv), make physical-report, flat-timing, reset-sim, scan-sim,
+scan-capture-sim, shift-ir and ir-maps. Top figures rest on Liberty views of the tile and on
 the typical-only fakeram7_256x34 model, so they are estimates.
 
 | target | specification | measured | run |
@@ -75,7 +75,10 @@ Closed:
   simulation, not on a proof.
 - scan-capture-sim (S4) on this run: the good sequence has no mismatch; the
   faulty one fails on tiles 6 and 7 and on 2 core flops fed from
-  `scan_clk3` flops. Tile shift IR: VDD 0.173%, VSS 0.207% against 0.375%.
+  `scan_clk3` flops.
+- Shift IR at 1.25 times shift power: tile VDD 0.173% and VSS 0.207%
+  (0.375%), top VDD 2.227% and VSS 2.122% (2.625%). The IR maps in runs/
+  are of this run.
 - make handoff wrote and read back 14 files a level from this run; it
   reports HANDOFF FAIL, as it must, on the top's sign-off verdict.
 
@@ -90,8 +93,6 @@ Open (in signoff/pending where they are sign-off misses):
 - The runs were not of one commit from an empty build folder: the tile comes
   from the rebuild at `a271902`, the top from `fba0edc`.
 - The trunk was not shortened.
-- shift-ir and ir-maps had not finished on this run when this commit was
-  made; the IR maps in runs/ are of an earlier run.
 
 ## Release 1.0
 
