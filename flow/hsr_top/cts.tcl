@@ -152,6 +152,8 @@ if {[useful_skew $::env(SETUP_MARGIN)]} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_pin_swap
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0
+source $::env(PROJECT_ROOT)/flow/hsr_top/hold_cells.tcl
+relieve_hold_cells $::env(SETUP_MARGIN) $::env(HOLD_MARGIN)
 source $::env(PROJECT_ROOT)/flow/hsr_top/scan_in_delay.tcl
 detailed_placement
 optimize_mirroring

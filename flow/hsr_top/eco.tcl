@@ -3,6 +3,7 @@ source $::env(PROJECT_ROOT)/flow/common/report.tcl
 source $::env(PROJECT_ROOT)/flow/common/port_buffers.tcl
 source $::env(PROJECT_ROOT)/flow/hsr_top/clock_edits.tcl
 source $::env(PROJECT_ROOT)/flow/hsr_top/useful_skew.tcl
+source $::env(PROJECT_ROOT)/flow/hsr_top/hold_cells.tcl
 open_stage 9_final.odb
 set block [ord::get_db_block]
 set reports $build/reports
@@ -160,6 +161,7 @@ foreach inst [$block getInsts] {
 }
 
 set eco_setup_margin $::env(ECO_SETUP_MARGIN)
+relieve_hold_cells $eco_setup_margin $::env(ECO_HOLD_MARGIN)
 useful_skew $eco_setup_margin eco_skew
 split_slow_wires 288
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_pin_swap

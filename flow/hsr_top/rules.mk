@@ -145,7 +145,7 @@ top-final: $(TOP_BUILD)/9_final.odb
 top-eco: $(TOP_BUILD)/11_vt.odb
 top-gds: $(TOP_BUILD)/$(TOP_FINAL).gds
 
-$(TOP_STAMPS)/6_cts: $(TOP_BUILD)/5_place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/balance_clocks.tcl $(TOP_FLOW)/clock_edits.tcl $(TOP_FLOW)/useful_skew.tcl $(TOP_FLOW)/scan_in_delay.tcl flow/common/port_buffers.tcl $(TOP_LATE_INPUTS)
+$(TOP_STAMPS)/6_cts: $(TOP_BUILD)/5_place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/balance_clocks.tcl $(TOP_FLOW)/clock_edits.tcl $(TOP_FLOW)/useful_skew.tcl $(TOP_FLOW)/hold_cells.tcl $(TOP_FLOW)/scan_in_delay.tcl flow/common/port_buffers.tcl $(TOP_LATE_INPUTS)
 	$(call stamp)
 
 $(TOP_BUILD)/6_cts.odb: $(TOP_STAMPS)/6_cts
@@ -177,7 +177,7 @@ TOP_ECO_SETUP_MARGIN ?= 20
 TOP_ECO_HOLD_MARGIN  ?= 5
 # The ECO's detailed route is most of its time and runs alone.
 TOP_ECO_CORES := 12
-$(TOP_STAMPS)/10_eco: $(TOP_BUILD)/9_final.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/useful_skew.tcl \
+$(TOP_STAMPS)/10_eco: $(TOP_BUILD)/9_final.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/useful_skew.tcl $(TOP_FLOW)/hold_cells.tcl \
                       $(TOP_FLOW)/clock_edits.tcl flow/common/port_buffers.tcl $(TOP_LATE_INPUTS)
 	$(call stamp,ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN))
 
