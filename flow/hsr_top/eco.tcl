@@ -75,69 +75,6 @@ proc split_slow_wires {threshold} {
   return $split
 }
 
-# LONG HOPS INTO THE TILES
-# scan_en reaches each tile over about a millimetre of buffered wire. In the run recorded in
-# runs/hsr_views.rst the hops into tile 3 took 80 to 101 ps each at SS behind BUFx16f drivers
-# (127 um from max_length10009 to wire10008), and the repair could not buffer them again
-# (RSZ-0075). The top's sign-off read that path at +3.7 ps on the tile's view, whose scan_en
-# check assumes a 30 ps transition at the pin; the pin had 42.5 ps, and flat timing read
-# -1.5 ps.
-# Each path into a tile pin under the margin (ps) gets a buffer halfway along every hop longer
-# than the given length (um), for that hop's load alone. Returns the number of buffers.
-# On that run's 9_final with a 20 ps margin this found five hops of 102 to 148 um, all on tile
-# 3's scan_en path. The fix belongs in the placed enable tree (enable_tree.tcl), with shorter
-# hops; it stands here until the top is placed again.
-proc split_long_hops {margin length {master BUFx12f_ASAP7_75t_SL}} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set tile_pins {}
-  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == hsr_tile" *] -filter "direction == input"] {
-    if {[get_property $pin lib_pin_name] eq "clk"} continue
-    set slack [get_property $pin slack_max]
-    if {[string is double -strict $slack] && $slack < $margin} { lappend tile_pins $pin }
-  }
-  # The hops of each path, found before any is changed: {load pin name} -> driver pin name.
-  set hops {}
-  foreach pin $tile_pins {
-    set ends [find_timing_paths -to $pin -path_delay max -group_path_count 1 -endpoint_path_count 1]
-    if {![llength $ends]} { error "split_long_hops: no path to [get_full_name $pin]" }
-    # The path's pins come from the endpoint back.
-    set previous ""
-    foreach point [lreverse [[[lindex $ends 0] path] pins]] {
-      set name [get_full_name $point]
-      if {$previous ne "" && [get_property $point direction] eq "input"
-          && [get_property $previous direction] eq "output"} {
-        dict set hops $name [get_full_name $previous]
-      }
-      set previous $point
-    }
-  }
-  set split 0
-  dict for {load_name driver_name} $hops {
-    set load [sta::sta_to_db_pin [get_pins $load_name]]
-    set driver [sta::sta_to_db_pin [get_pins $driver_name]]
-    if {$load eq "NULL" || $driver eq "NULL"} continue
-    lassign [$driver getAvgXY] ok driver_x driver_y
-    lassign [$load getAvgXY] ok load_x load_y
-    set distance [expr {(abs($driver_x - $load_x) + abs($driver_y - $load_y)) / double($dbu)}]
-    if {$distance < $length} continue
-    set net [$load getNet]
-    set name long_hop_$split
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set half [odb::dbNet_create $block ${name}_out]
-    $load disconnect
-    $load connect $half
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $half
-    $buffer setLocation [expr {int(($driver_x + $load_x) / 2)}] [expr {int(($driver_y + $load_y) / 2)}]
-    $buffer setPlacementStatus PLACED
-    puts [format "HOP %s to %s, %.1f um: %s halfway" $driver_name $load_name $distance $master]
-    incr split
-  }
-  puts "HOPS $split long hops into [llength $tile_pins] tile pins under $margin ps split"
-  return $split
-}
-
 remove_fillers
 set before {}
 foreach inst [$block getInsts] {
@@ -227,7 +164,6 @@ set eco_setup_margin $::env(ECO_SETUP_MARGIN)
 relieve_hold_cells $eco_setup_margin $::env(ECO_HOLD_MARGIN)
 useful_skew $eco_setup_margin eco_skew
 split_slow_wires 288
-split_long_hops $eco_setup_margin 100
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_pin_swap
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
 report_worst_slack -max -digits 1
