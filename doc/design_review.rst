@@ -387,13 +387,30 @@ and in the flow.
      - The new view on the old routed top, against flat timing; make
        flat-timing and physical-report on the top rebuilt on it
        (runs/hsr_views.rst).
+   * - L14
+     - The top's sign-off failed on port skew: ``u_resolver/disp_count[2]``
+       sat 100.4 ps from the port registers' mean against 44.4 ps. Hold
+       repair had put an HB4xp67 with six loads on ``disp_ready``'s way into
+       the resolver (162.5 ps at SS once routed, 58 ps of spare hold at
+       FF), since the resolver's registers are clocked after the mean that
+       the port budgets count from; the ECO's useful skew then moved the
+       register four cells late, blind to the window.
+     - flow/hsr_top/hold_cells.tcl turns hold cells on setup misses into
+       the buffer of their threshold with the best setup that keeps the
+       hold margin (clock stage and ECO). useful_skew.tcl lists the
+       registers on functional port paths and keeps each 10 ps inside the
+       window. A halfway buffer on the long hops of ``scan_en`` into tile 3
+       made that path 162 ps slower and was taken out.
+     - Top sign-off clocks check on the rebuild from the tree
+       (runs/hsr_top_window.rst).
 
 Results so far
 --------------
 
 Figures from the databases of earlier passes (runs/hsr_tile_rebuild.rst,
-runs/hsr_top_signoff.rst, runs/hsr_top_eco.rst), and for R11 and R13 from the
-clean rebuild of this pass (runs/hsr_closure.rst).
+runs/hsr_top_signoff.rst, runs/hsr_top_eco.rst), for R13 from the clean
+rebuild (runs/hsr_closure.rst), and for R11 from the top rebuilt from its
+tree (runs/hsr_top_window.rst).
 Top figures rest on the tile's views and the typical-only SRAM model, so they
 are estimates.
 
@@ -419,15 +436,15 @@ are estimates.
        repair stopped (GRT-0232) on the west edge beside the primitive
        input. Detailed route ended with no violation.
    * - R11
-     - Flat timing (make flat-timing) and physical report on the top rebuilt
-       on the corrected tile views (runs/hsr_views.rst)
-     - Flat setup at SS +10.7 ps in func, where the top on the view reads
-       +10.8 ps. Capture at SS misses by 1.5 ps on ``scan_en`` into tile 3;
-       open. Every other mode and corner passes, worst hold +3.1 ps at FF.
-       The tiles' flops lie -4.0 to -11.9 ps from the top's mean at SS and
-       +2.2 to +23.2 ps at FF, within the 25 ps window. The top's sign-off
-       fails on port skew (100.4 ps against 44.4 ps) from the ECO's useful
-       skew; open.
+     - Flat timing (make flat-timing), physical report and top sign-off on
+       the top rebuilt from its tree (runs/hsr_top_window.rst)
+     - Flat timing passes in every mode at SS and FF: func SS +10.0 ps
+       (the top on the view +11.0 ps), capture SS +6.8 ps on ``scan_en``
+       into tile 3 (view +11.2 ps), worst hold +3.5 ps at FF. The tiles'
+       flops lie -3.5 to -10.6 ps from the top's mean at SS and +3.1 to
+       +21.7 ps at FF, within the 25 ps window. The top's port skew reads
+       18.7 ps at SS against 44.4 ps (L14). Closed in timing; the top's
+       sign-off still fails on two routing violations.
    * - R12
      - Top sign-off IR
      - VDD 1.907% and VSS 1.365% against the top's 2.1% share, worst at the

@@ -586,13 +586,16 @@ What the views rest on
 Known limits
 ------------
 
-* The top's sign-off fails on port skew: the ECO stage's useful skew put
-  ``u_resolver/disp_count[2]`` 100.4 ps from the port registers' mean at SS,
-  against 44.4 ps (runs/hsr_views.rst, signoff/pending).
-* Flat capture setup at SS misses by 1.5 ps on ``scan_en`` into tile 3,
-  where the top on the tile's view reads +3.7 ps.
+* The top's sign-off fails on routing: two M3 spacing violations between
+  ``net10000`` and tile 0's abstract, left by the ECO stage's detailed
+  route (runs/hsr_top_window.rst, signoff/pending). The GDS passes DRC.
+* Flat capture setup at SS passes by 6.8 ps on ``scan_en`` into tile 3,
+  where the top on the tile's view reads +11.2 ps: the view's ``scan_en``
+  check assumes a 30 ps transition at the pin, and the top's tree gives
+  more (42.5 ps in runs/hsr_views.rst). A chip flow on the view should keep
+  that margin on ``scan_en``.
 * The shift-to-capture sequence passes in simulation on the netlists of the
-  run of runs/hsr_views.rst. The faulty order fails on tiles 6 and 7 and on 2
+  run of runs/hsr_top_window.rst. The faulty order fails on tiles 6 and 7 and on 2
   of the 71 core flops fed from ``scan_clk3`` flops, and nowhere else.
 * No sequence is specified for changing ``test_mode``. It is held static in
   each mode and is never timed.

@@ -282,3 +282,21 @@ fakeram7_256x34 model, so they are estimates.
      - 0
      - not kept
      - Tile views with derates, and the top rebuilt on them (hsr_views.rst)
+   * - top from its tree, hold cells and port window (commits ``78c9088``, ``589f871``, with long-hop split)
+     - GDS, sign-off FAIL (slack, capture SS), stopped in DRC
+     - -158.0
+     - -306.5
+     - not kept
+     - 0
+     - 2 router violations
+     - not kept
+     - Hold cells, the port register window (hsr_top_window.rst)
+   * - top from its ECO (commit ``57cca77``), tile of the clean rebuild
+     - GDS, full sign-off FAIL (routing, two M3 spacing violations)
+     - +11.0
+     - 0
+     - +3.9
+     - 0
+     - 2 router violations, DRC clean
+     - not kept
+     - Hold cells, the port register window (hsr_top_window.rst)

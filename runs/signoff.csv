@@ -13,16 +13,16 @@ hsr_tile,synth_cells,42637
 hsr_tile,timed_endpoints,47612
 hsr_tile,wire_length_um,239937
 hsr_top,bench_pixel_views_per_kcycle,1976
-hsr_top,cell_area_um2,4289.54
+hsr_top,cell_area_um2,4288.14
 hsr_top,core_area_um2,118810
 hsr_top,die_area_um2,120505
 hsr_top,excepted_endpoints,2079
 hsr_top,exceptions,17
-hsr_top,hold_slack_ns,0.001963
+hsr_top,hold_slack_ns,0.003926
 hsr_top,max_delays_ns,3.3889
 hsr_top,period_ns,0.8889
-hsr_top,power_mw,175.313
-hsr_top,setup_slack_ns,0.003709
+hsr_top,power_mw,175.266
+hsr_top,setup_slack_ns,0.010968
 hsr_top,synth_cells,19573
 hsr_top,timed_endpoints,34543
-hsr_top,wire_length_um,463624
+hsr_top,wire_length_um,463649
