@@ -212,13 +212,21 @@ physical-report: $(TILE_BUILD)/$(TILE_FINAL).odb $(TOP_BUILD)/$(TOP_FINAL).odb
 	  grep '^PHYSICAL' build/physical_report/$${level}_$${mode}_$$corner.log; \
 	done; done; done; exit $$status
 
+# The three modes of a corner run side by side; a case whose status was not written fails.
 flat-timing:
 	mkdir -p build/flat_timing
-	status=0; for mode in func shift capture; do for corner in ss ff; do \
-	  FLAT_MODE=$$mode FLAT_CORNER=$$corner sta -no_splash -exit scripts/flat_timing.tcl \
-	    > build/flat_timing/$${mode}_$$corner.log 2>&1 || status=1; \
-	  grep '^FLAT' build/flat_timing/$${mode}_$$corner.log; \
-	done; done; exit $$status
+	rm -f build/flat_timing/*.status
+	status=0; for corner in ss ff; do \
+	  for mode in func shift capture; do \
+	    ( FLAT_MODE=$$mode FLAT_CORNER=$$corner sta -no_splash -exit scripts/flat_timing.tcl \
+	      > build/flat_timing/$${mode}_$$corner.log 2>&1; \
+	      echo $$? > build/flat_timing/$${mode}_$$corner.status ) & \
+	  done; wait; \
+	  for mode in func shift capture; do \
+	    grep '^FLAT' build/flat_timing/$${mode}_$$corner.log; \
+	    [ "$$(cat build/flat_timing/$${mode}_$$corner.status 2>/dev/null)" = 0 ] || status=1; \
+	  done; \
+	done; exit $$status
 
 shift-ir: $(TILE_BUILD)/$(TILE_FINAL).odb $(TOP_BUILD)/$(TOP_FINAL).odb
 	mkdir -p build/shift_ir
@@ -240,11 +248,11 @@ ir-maps: $(TILE_BUILD)/$(TILE_FINAL).def $(TOP_BUILD)/$(TOP_FINAL).def
 # SIGN-OFF
 # Both levels from the checkout to GDS, the command on each, then the project's own checks. A
 # failing check does not stop the rest; make's status reports it.
-.PHONY: signoff signoff-tile signoff-top own-checks
+.PHONY: signoff signoff-tile signoff-top own-checks layout-checks
 # The tile's sign-off runs beside the top's layout, which takes the tile's views.
 signoff:
-	$(MAKE) -k -j2 signoff-tile $(TOP_BUILD)/$(TOP_FINAL).gds
-	$(MAKE) -k own-checks
+	status=0; $(MAKE) -k -j2 signoff-tile $(TOP_BUILD)/$(TOP_FINAL).gds || status=1; \
+	  $(MAKE) -k own-checks || status=1; exit $$status
 
 signoff-tile: $(TILE_BUILD)/$(TILE_FINAL).gds
 	signoff run signoff/hsr_tile.toml -j 4 --record
@@ -252,12 +260,16 @@ signoff-tile: $(TILE_BUILD)/$(TILE_FINAL).gds
 signoff-top: $(TOP_BUILD)/$(TOP_FINAL).gds
 	signoff run signoff/hsr_top.toml -j 8 --record
 
-# The checks run four at a time, after both sign-off runs, whose outputs some of them read. The
-# shift IR reads the trace that scan-sim writes, so it follows, with the maps.
-own-checks: signoff-top
-	$(MAKE) -k -j4 reset-sim scan-sim scan-capture-sim physical-report flat-timing
-	$(MAKE) -k shift-ir ir-maps
+# The top's sign-off runs beside the checks that read only the layouts; flat timing and the IR
+# maps read sign-off's netlists, parasitics and node voltages, so they follow.
+own-checks:
+	status=0; $(MAKE) -k -j2 signoff-top layout-checks || status=1; \
+	  $(MAKE) -k -j2 flat-timing ir-maps || status=1; exit $$status
 
+# Three at a time. The shift IR reads the trace that scan-sim writes, so it follows.
+layout-checks:
+	status=0; $(MAKE) -k -j3 reset-sim scan-sim scan-capture-sim physical-report || status=1; \
+	  $(MAKE) -k shift-ir || status=1; exit $$status
 
 # SCAN CHAINS
 # The description of each level's chains is written from its final database, with the netlist

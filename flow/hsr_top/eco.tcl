@@ -211,6 +211,22 @@ if {[llength $changed]} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  # The M2 track that runs along the south and north edge of a tile or plane lies within 32 nm
+  # of the edge. A via from it to M3 ends 16 nm short of the abstract's M3 obstruction, where
+  # M3 needs 18 nm. The route of commit 57cca77 took that track for a long hop under tile 0
+  # and kept two such spacing violations from its 18th to its 64th iteration, so the band
+  # is closed to M2 while the detailed route runs, and opened again after it.
+  set edge_band 32
+  set m2 [[ord::get_db_tech] findLayer M2]
+  set edge_blockages {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend edge_blockages [odb::dbObstruction_create $block $m2 \
+      [$box xMin] [expr {[$box yMin] - $edge_band}] [$box xMax] [$box yMin]]
+    lappend edge_blockages [odb::dbObstruction_create $block $m2 \
+      [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $edge_band}]]
+  }
   write_db $build/10_eco_placed.odb
   set route_args [list -output_drc $reports/10_eco_drc.rpt -droute_end_iter 64 -verbose 1]
   detailed_route {*}$route_args
@@ -219,6 +235,9 @@ if {[llength $changed]} {
     repair_antennas
     detailed_route {*}$route_args
     incr round
+  }
+  foreach blockage $edge_blockages {
+    odb::dbObstruction_destroy $blockage
   }
 }
 check_antennas -report_file $reports/10_eco_antennas.rpt

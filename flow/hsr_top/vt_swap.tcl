@@ -85,6 +85,9 @@ write_db $build/11_vt.odb
 write_def $build/11_vt.def
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build/11_vt.v
 file copy -force $build/10_eco.spef $build/11_vt.spef
+# The copy keeps the source's date, which is older than the stage's stamp, so make would run the
+# stage again on every call; the copy takes the time of writing instead.
+file mtime $build/11_vt.spef [clock seconds]
 
 # REPORTS
 report_worst_slack -max -digits 1
