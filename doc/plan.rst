@@ -148,15 +148,15 @@ Sizing
 ------
 
 ``EVALUATORS`` is set once, at the first synthesis of the tile, to the value
-of 8, 16 or 32 that comes nearest 22,000 cells a tile. We planned on 16, with
+of 8, 16 or 32 that comes nearest 22,000 cells a tile. The plan took 16, with
 6,500 flops and 15,000 other cells before synthesis.
 
 The first synthesis with 16 evaluators (run record "Tile placement at 1.125
 GHz") gave 42,636 cells, 6,728 of them flops and 74 clock gates. A quick
 mapping with Yosys and ABC's default script, outside the flow, gave about
 25,900, 21,000 and 37,600 cells for 16, 8 and 32 evaluators, so 8 would come
-nearest the estimate. We keep 16 because 8 cannot meet
-the targets (below), and we correct the planned size instead: 43,000 cells a
+nearest the estimate. 16 stay, because 8 cannot meet
+the targets (below), and the planned size is corrected instead: 43,000 cells a
 tile, 6,100 um2 of cells with the flops counted as SDFH. The evaluators'
 adders and the per-pass constants in ``hsr_tile_in`` are larger than the
 estimate assumed, and no function was cut to reach a size.
@@ -189,8 +189,8 @@ parallel:
 The drain sets the steady state. A drain starts no earlier than the token
 cycle of the last primitive and runs 3 + 256 = 259 cycles, and the next
 snapshot's token must come after it, so the next screen tile's last token can
-come 259 cycles later at best. The control's own turnaround adds to that. We
-aim at 262 cycles a screen tile or fewer, which is 512 / 262 = 1,954
+come 259 cycles later at best. The control's own turnaround adds to that. The
+aim is 262 cycles a screen tile or fewer, which is 512 / 262 = 1,954
 pixel-views per 1,000 cycles, and leaves 3.25 cycles a screen tile against
 the goal.
 
@@ -349,7 +349,7 @@ pins of the top tile row, about 340 um. It is buffered and given at most 200
 ps at SS, within 350 um. The drain chain of the west side runs from tile 3
 down the strip (about 340 um) and across the south strip to ``hsr_drain``
 (about 110 um). At the spine's rate 450 um of buffered wire is about 260 ps,
-and with four OR levels we budget it at 450 ps.
+and with four OR levels it is budgeted at 450 ps.
 
 Every tile output is driven from a flop. The figures below are planned, at SS,
 out of the 862 ps that the 0.8889 ns period leaves after 27 ps of
@@ -439,7 +439,7 @@ on a macro tree with the tiles.
 The tree builder balances the tiles against the top's flops with delay
 buffers ahead of the core clock mux, where only ``clk`` passes. In shift and
 capture the scan clocks join after them, and the top's flops would then run
-about 300 ps ahead of the tiles. We remove those buffers and put the delay
+about 300 ps ahead of the tiles. Those buffers are removed and the delay goes
 after the core and register clock muxes instead, so that every mode sees
 it. The register tree is delayed to the core tree's arrival as well, since
 in capture both run on ``scan_clk0`` and the paths between them are timed
@@ -539,8 +539,8 @@ the bump pitch, M5 straps run over each plane, and the planes are spread so
 that no bump feeds more than two of them.
 
 The static IR limit is 3% per rail at 1.25 x peak power, which is 3 / 1.25 =
-2.4% at the workload's power. Because the drops of the two levels add, we
-give 2.1% to the top and 0.3% to the tile. The planes count at 4 mW each in
+2.4% at the workload's power. Because the drops of the two levels add, the
+split gives 2.1% to the top and 0.3% to the tile. The planes count at 4 mW each in
 both workloads. Shift IR uses the activity of the scan shift simulation,
 scaled by 1.25, and is held to the same split.
 

@@ -1,7 +1,7 @@
 Closure pass: clean rebuild of both levels
 ==========================================
 
-We emptied build/ (a new scratch folder) and ran make from a fresh clone:
+build/ was emptied (a new scratch folder) and make ran from a fresh clone:
 the tile from synthesis to GDS and its sign-off, then the top from its views
 to GDS, its sign-off and the project's own checks. Fixes found on the way
 were committed and the clone pulled them, so the stages ran at the commits

@@ -8,7 +8,7 @@ power. The drop map put the worst nodes on M1 pins between straps, with the
 rest of the tile well below, so the cell rails between straps carried most
 of it.
 
-We compared grids on one placed database (the tile's global-route stage of
+Grids were compared on one placed database (the tile's global-route stage of
 commit eb6c2af), rebuilding only the straps and running
 scripts/shift_ir.tcl with its stand-in activity (0.5 a shift cycle at every
 flop, IR_STAND_IN=1). The stand-in never passes the script, since it is not
@@ -43,8 +43,8 @@ the kit's grid the same run gave 4.32 mV, and the trace-based run 4.0 mV.
      - 1.57
      - 1.32
 
-The limit is 2.36 mV (0.375% of 0.63 V). We took M5 at 1.8 um and M6 at
-2.7 um. M6 carries 2% of the tile's routing demand, so its straps cost
+The limit is 2.36 mV (0.375% of 0.63 V). M5 at 1.8 um and M6 at
+2.7 um were taken. M6 carries 2% of the tile's routing demand, so its straps cost
 nothing. Each M5 strap drops a via stack to every rail it crosses, which
 blocks M3, the tile's busiest layer at 57% after global route, so M5 stays
 at 1.8 um rather than 1.35 um. The M6 straps are the tile's supply pins.

@@ -1,7 +1,7 @@
 Tile placement at 1.125 GHz
 ===========================
 
-We placed the scan-swapped tile with 16 evaluators at SS (0.63 V, 100 C)
+The scan-swapped tile was placed with 16 evaluators at SS (0.63 V, 100 C)
 with 5% OCV, 27 ps setup uncertainty and ideal clocks. The run decided the
 tile outline and showed that the tile RTL needs no further pipelining for
 the trial.
@@ -50,8 +50,8 @@ adder in ``hsr_tile_in`` (17 logic levels). The excerpt is in
 The cell count is about twice the 22,000 planned, and the outline grows from
 the planned 65 x 91 um accordingly. Eight evaluators would need 512 raster
 cycles a screen tile and 15 token cycles, so they cannot meet the throughput
-goal or the 12-cycle token bound, and 32 evaluators are larger still. We keep
-16 evaluators and correct the plan's sizes instead.
+goal or the 12-cycle token bound, and 32 evaluators are larger still. 16
+evaluators stay, and the plan's sizes are corrected instead.
 
 Not checked here: hold, the fast corner, clock tree and routing. Synthesis
 alone gives 27.2% SLVT cells, over the 25% limit, and only placement repair

@@ -13,7 +13,7 @@ The tree is BUFx12 in LVT, estimated as M5 wire. The first tree left 4,615
 hold endpoints at FF, down to -67 ps. Most were scan links (1,489 SI pins)
 and input ports with zero minimum delay (528 D pins), because the gated
 branches of the tree arrive up to 138 ps apart. A hold margin of 10 ps then
-took 6,379 buffers (+7.3% area). We cut the margin to 5 ps, which flat timing
+took 6,379 buffers (+7.3% area). The margin was cut to 5 ps, which flat timing
 still covers by the figures seen on this kit, and the repair took 4,801
 buffers (+5.4%, 65% utilization).
 

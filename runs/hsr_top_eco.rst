@@ -2,7 +2,7 @@ Top ECO on the routed database
 ==============================
 
 The routed top of the last pass (9_final, scripts of commit 0b9de2a) was
-SIGNOFF OPEN on slack, electrical and ir. We fixed all three on that
+SIGNOFF OPEN on slack, electrical and ir. All three were fixed on that
 database in two scripted stages rather than a new build, since each cause
 was local: 10_eco (flow/hsr_top/eco.tcl) and 11_vt
 (flow/hsr_top/vt_swap.tcl). make builds both from 9_final. The tile and its

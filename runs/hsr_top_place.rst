@@ -1,7 +1,7 @@
 Top placement at 1.125 GHz
 ==========================
 
-We placed the top with the eight tiles as macros, read through Liberty views
+The top was placed with the eight tiles as macros, read through Liberty views
 written from the placed tile, at SS with 5% OCV, 27 ps setup uncertainty and
 ideal clocks. Three runs decided the spine's buffering and the func
 constraints of the scan pins.
