@@ -260,15 +260,22 @@ signoff-tile: $(TILE_BUILD)/$(TILE_FINAL).gds
 signoff-top: $(TOP_BUILD)/$(TOP_FINAL).gds
 	signoff run signoff/hsr_top.toml -j 8 --record
 
-# The top's sign-off runs beside the checks that read only the layouts; flat timing and the IR
-# maps read sign-off's netlists, parasitics and node voltages, so they follow.
+# The top's sign-off runs beside the checks that read only the layouts. Flat timing reads
+# sign-off's netlists and parasitics, the shift IR the trace that scan-sim writes, and the IR maps
+# both IR results, so they follow in that order. Each step is one make: two makes at once on one
+# build folder both rewrite the stage stamps (sha256sum into the same .new file), so a stamp can
+# read as changed and a stage run again. The views rule of flow/hsr_top/rules.mk looks up the
+# tile's SPEF when make starts: on an empty build folder the first make finds none, so the
+# make of own-checks sees the views stamp changed and writes the views again, with the same
+# content, and no later stage runs again.
 own-checks:
-	status=0; $(MAKE) -k -j2 signoff-top layout-checks || status=1; \
-	  $(MAKE) -k -j2 flat-timing ir-maps || status=1; exit $$status
+	status=0; $(MAKE) -k -j5 signoff-top reset-sim scan-sim scan-capture-sim physical-report || status=1; \
+	  $(MAKE) -k -j2 flat-timing shift-ir || status=1; \
+	  $(MAKE) -k ir-maps || status=1; exit $$status
 
-# Three at a time. The shift IR reads the trace that scan-sim writes, so it follows.
+# The checks that read only the layouts, without the top's sign-off. Not beside another make.
 layout-checks:
-	status=0; $(MAKE) -k -j3 reset-sim scan-sim scan-capture-sim physical-report || status=1; \
+	status=0; $(MAKE) -k -j4 reset-sim scan-sim scan-capture-sim physical-report || status=1; \
 	  $(MAKE) -k shift-ir || status=1; exit $$status
 
 # SCAN CHAINS
