@@ -403,14 +403,24 @@ and in the flow.
        made that path 162 ps slower and was taken out.
      - Top sign-off clocks check on the rebuild from the tree
        (runs/hsr_top_window.rst).
+   * - L15
+     - The ECO stage's detailed route kept two M3 spacing violations
+       between ``net10000`` and tile 0's abstract from its 18th to its 64th
+       iteration. The M2 track along a block's south and north edge lies
+       within 32 nm of the edge, and a via from it to M3 ends 16 nm from
+       the abstract's M3 obstruction, where 18 nm are needed.
+     - flow/hsr_top/eco.tcl closes a 32 nm band of M2 along the south and
+       north edge of every tile and plane while the detailed route runs
+       (commit ``97996ad``).
+     - Top sign-off routing on the release run (runs/hsr_release_run.rst).
 
 Results so far
 --------------
 
-Figures from the databases of earlier passes (runs/hsr_tile_rebuild.rst,
-runs/hsr_top_signoff.rst, runs/hsr_top_eco.rst), for R13 from the clean
-rebuild (runs/hsr_closure.rst), and for R11 from the top rebuilt from its
-tree (runs/hsr_top_window.rst).
+Figures for R6, R9, R10 and R12 are from the databases of earlier passes
+(runs/hsr_tile_rebuild.rst, runs/hsr_top_signoff.rst, runs/hsr_top_eco.rst);
+those for R11, R13 and L3 are from the release run, ``make signoff`` from an
+empty build folder (runs/hsr_release_run.rst).
 Top figures rest on the tile's views and the typical-only SRAM model, so they
 are estimates.
 
@@ -436,24 +446,32 @@ are estimates.
        repair stopped (GRT-0232) on the west edge beside the primitive
        input. Detailed route ended with no violation.
    * - R11
-     - Flat timing (make flat-timing), physical report and top sign-off on
-       the top rebuilt from its tree (runs/hsr_top_window.rst)
-     - Flat timing passes in every mode at SS and FF: func SS +10.0 ps
-       (the top on the view +11.0 ps), capture SS +6.8 ps on ``scan_en``
-       into tile 3 (view +11.2 ps), worst hold +3.5 ps at FF. The tiles'
-       flops lie -3.5 to -10.6 ps from the top's mean at SS and +3.1 to
-       +21.7 ps at FF, within the 25 ps window. The top's port skew reads
-       18.7 ps at SS against 44.4 ps (L14). Closed in timing; the top's
-       sign-off still fails on two routing violations.
+     - Flat timing (make flat-timing), physical report and top sign-off in
+       the release run (runs/hsr_release_run.rst)
+     - Flat timing passes in every mode at SS and FF: func SS +9.9 ps (the
+       top on the view +10.7 ps), capture SS +9.1 ps on ``scan_en`` into
+       tile 3 (view +13.4 ps), shift SS +68.3 ps, worst hold +3.5 ps at FF.
+       The tiles' flops lie -3.5 to -10.5 ps from the top's mean at SS and
+       +3.1 to +21.8 ps at FF, within the 25 ps window; the top's port skew
+       reads 18.7 ps at SS against 44.4 ps. Top sign-off: SIGNOFF PASS.
+       Closed.
    * - R12
-     - Top sign-off IR
-     - VDD 1.907% and VSS 1.365% against the top's 2.1% share, worst at the
-       planes ``u_plane_bank1_view1`` and ``u_plane_bank1_view0``. The
-       first pass read 3.25% and 2.69%, the second 2.36% on VDD: rows under
-       the tiles' south edges had no strap vias, M5, M6 and M7 now run at
-       half their former pitch, and the ECO doubled the M8 straps over the
-       strip and the M9 straps over the die.
+     - Top sign-off IR, and in the release run (runs/hsr_release_run.rst)
+     - In the release run VDD 1.922% and VSS 1.439% against the top's 2.1%
+       share, worst at the plane ``u_plane_bank1_view1`` (VDD) and over
+       tile 7 (VSS). The first pass read 3.25% and 2.69%, the second 2.36%
+       on VDD: rows under the tiles' south edges had no strap vias, M5, M6
+       and M7 now run at half their former pitch, and the M8 straps over
+       the strip and the M9 straps over the die have twins, first added by
+       an ECO and now built by flow/hsr_top/pdn.tcl.
    * - R13
-     - Final tile of the clean rebuild, make physical-report
+     - Final tile of the release run, make physical-report
+       (runs/hsr_release_run.rst)
      - 89.964 x 126.090 um (11,344 um2), aspect 1.402; 60.6% of the core in
-       cells, 61.0% with taps, against 60% (-3/+5): passes.
+       cells, 61.0% with taps, against 60% (-3/+5): passes. Closed.
+   * - L3
+     - make physical-report and top sign-off in the release run
+     - The top's flops sit 627.2 / 675.9 / 736.9 ps down the ``clk`` tree at
+       SS (skew 109.6 ps), and each port path carries 5% OCV on that latency.
+       Sign-off passes with it (port skew 18.7 ps, func SS setup +10.7 ps).
+       The trunk was not shortened, so the latency itself is open.

@@ -27,7 +27,7 @@ Outline and pins
    * - outline
      - 208.170 x 578.880 um
      - 89.964 x 126.090 um
-     - runs/hsr_closure.rst
+     - runs/hsr_release_run.rst
    * - signal routing
      - M1 to M7
      - M1 to M6
@@ -118,23 +118,31 @@ around the mean ("Sculpin-HSR plan", section Output timing).
    :header-rows: 1
 
    * - clock pin
-     - min / mean / max at SS
-     - source
-   * - ``hsr_top`` ``clk``
-     - 608.6 / 633.0 / 744.8 ps
-     - runs/hsr_top_eco.rst (make physical-report on 11_vt)
-   * - ``hsr_tile`` ``clk``
-     - 258 / 285 / 316 ps
-     - runs/hsr_tile_rebuild.rst
-   * - ``hsr_top`` ``reg_clk``, ``scan_clk0``
-     - not recorded
-     - make physical-report prints them
+     - min / mean / max, skew at SS
+     - min / mean / max, skew at FF
+   * - ``hsr_top`` ``clk`` (3,698 registers)
+     - 627.2 / 675.9 / 736.9 ps, 109.6 ps
+     - 377.1 / 405.6 / 441.5 ps, 64.4 ps
+   * - ``hsr_top`` ``reg_clk`` (63 registers)
+     - 707.1 / 709.7 / 712.3 ps, 5.2 ps
+     - 424.2 / 426.4 / 428.4 ps, 4.2 ps
+   * - ``hsr_top`` ``scan_clk0`` in shift (3,761 registers)
+     - 648.9 / 699.1 / 788.4 ps, 139.5 ps
+     - 389.5 / 418.9 / 472.9 ps, 83.4 ps
    * - ``hsr_top`` ``scan_clk1`` to ``scan_clk3``
      - no register of the top, only tiles
-     - constraints/hsr_top_shift.sdc
+     - no register of the top, only tiles
+   * - ``hsr_tile`` ``clk`` (6,728 registers)
+     - 263.6 / 289.8 / 328.3 ps, 64.7 ps
+     - 153.1 / 169.5 / 203.1 ps, 50.0 ps
 
-The spread of the top's ``clk`` tree is 136.3 ps at SS (runs/hsr_top_eco.rst),
-partly on purpose, since 42 drain word flops sit later by useful skew.
+The figures are those of make physical-report in the release run
+(runs/hsr_release_run.rst), at the registers' clock pins from the block's
+clock pin. Skew is max minus min without derates. The spread of the top's
+``clk`` tree is partly on purpose, since useful skew sets some flops later
+(19 in the release run's ECO stage). Every tile's registers lie within
+25 ps of the top's mean in func: -3.5 to -10.5 ps at SS and +3.1 to +21.8 ps
+at FF.
 The register tree is delayed to the core tree's arrival, because both run on
 ``scan_clk0`` in the test modes.
 
@@ -297,7 +305,7 @@ The block has 36 chains, and no chain crosses between clock copies.
 
 Tiles ``2k`` and ``2k + 1`` shift on ``scan_clk<k>`` and the top's own chains
 on ``scan_clk0``, so the shift current is spread over four edges a period.
-Each tile chain holds 1,682 flops (runs/hsr_tile_rebuild.rst), and the top's
+Each tile chain holds 1,682 flops (runs/hsr_release_run.rst), and the top's
 chains are kept no longer than the tiles', so a load or unload takes 1,682
 shift cycles. Each flop passes its scan input inverted. The scan chain description
 of each level gives every chain's flops in order, its length, clock and
@@ -361,10 +369,10 @@ top's IR must be run again.
      - three pairs a bump pitch over the whole die
      -
 
-The pitches are those of flow/hsr_top/pdn.tcl and flow/hsr_tile/pdn.tcl. The
-top's ECO doubled every M8 strap over the south strip and every M9 strap with
-a twin of the same net (runs/hsr_top_eco.rst), because the planes draw about
-ten times the logic's current density there.
+The pitches are those of flow/hsr_top/pdn.tcl and flow/hsr_tile/pdn.tcl.
+pdn.tcl gives every M8 strap over the south strip and every M9 strap a twin of
+the same net, because the planes draw about ten times the logic's current
+density there.
 
 IR budget
 ~~~~~~~~~
@@ -403,10 +411,10 @@ with the tile drawing its own run's power.
 Results at hand-off
 -------------------
 
-Both levels give SIGNOFF PASS, the tile with 27 checks and the top with 29
-(runs/hsr_tile_signoff_summary.txt, runs/hsr_top_signoff_summary.txt). Three
-of the project's own checks still miss and are listed in signoff/pending
-(see "Known limits").
+Both levels give SIGNOFF PASS in the release run, ``make signoff`` from an
+empty build folder (runs/hsr_release_run.rst): the tile with 26 checks and
+the top with 28, and ``signoff run --release`` passes on both. Every one of
+the project's own checks passes, and nothing is pending.
 
 .. list-table::
    :header-rows: 1
@@ -415,38 +423,47 @@ of the project's own checks still miss and are listed in signoff/pending
      - ``hsr_top`` (estimate)
      - ``hsr_tile``
      - source
-   * - setup, func SS
-     - +9.6 ps
-     - +12.0 ps
-     - runs/hsr_top_signoff_summary.txt, runs/hsr_tile_signoff_summary.txt
+   * - setup, func SS / TT / FF
+     - +10.7 / +163.2 / +205.0 ps
+     - +23.8 / +210.7 / +245.4 ps
+     - sign-off slack, runs/hsr_release_run.rst
    * - setup, capture SS / shift SS
-     - +104.0 / +777.7 ps
-     - +549.5 / +947.0 ps
+     - +13.4 / +87.3 ps
+     - +399.9 / +911.6 ps
      - as above
-   * - hold, FF, every mode
-     - +4.7 ps
-     - +2.0 ps
+   * - hold, FF / SS / TT, every mode
+     - +3.9 / +24.6 / +11.0 ps
+     - +4.5 / +21.4 / +12.7 ps
      - as above
+   * - flat timing, worst setup SS / hold FF
+     - +9.1 ps (capture) / +3.5 ps
+     -
+     - make flat-timing
    * - static IR, functional, VDD / VSS
-     - 1.907% / 1.365%
-     - 0.131% / 0.107%
-     - runs/hsr_top_eco.rst, runs/hsr_tile_rebuild.rst
-   * - static IR, shift, VDD / VSS
-     - 2.140% / 1.978%
-     - 0.195% / 0.230%
-     - runs/hsr_top_eco.rst, runs/hsr_tile_rebuild.rst
+     - 1.922% / 1.439%
+     - 0.136% / 0.134%
+     - sign-off ir, make ir-maps
+   * - static IR, shift at 1.25 x, VDD / VSS
+     - 2.220% / 2.122%
+     - 0.173% / 0.207%
+     - make shift-ir
    * - power, workload at TT
-     - 177.7 mW
-     - 16.93 mW
-     - runs/hsr_top_eco.rst, runs/hsr_tile_rebuild.rst
+     - 175.3 mW
+     - 16.64 mW
+     - sign-off power
    * - scan shift simulation
      - 36 chains pass
      - 4 chains pass
-     - runs/hsr_top_eco.rst, runs/hsr_tile_rebuild.rst
+     - make scan-sim
+   * - shift to capture (S4)
+     - good sequence 0 mismatches; faulty sequence fails on tiles 6 and 7
+     -
+     - make scan-capture-sim
 
 The top's power counts each tile at its own run's power and each plane at
-4 mW. Adding the two levels' worst drops rail by rail gives at most 2.038%
-in functional mode and 2.335% in shift (both on VDD), within 2.4% and 3.0%.
+4 mW. Adding the two levels' worst drops rail by rail gives at most 2.058%
+in functional mode (VDD) and 2.393% in shift (VDD; VSS 2.329%), within 2.4%
+and 3.0%.
 The two worst nodes need not lie at the same place, so the true sums are no
 larger.
 
@@ -586,20 +603,17 @@ What the views rest on
 Known limits
 ------------
 
-* The top's sign-off fails on routing: two M3 spacing violations between
-  ``net10000`` and tile 0's abstract, left by the ECO stage's detailed
-  route (runs/hsr_top_window.rst, signoff/pending). The GDS passes DRC.
-* Flat capture setup at SS passes by 6.8 ps on ``scan_en`` into tile 3,
-  where the top on the tile's view reads +11.2 ps: the view's ``scan_en``
+* Flat capture setup at SS passes by 9.1 ps on ``scan_en`` into tile 3,
+  where the top on the tile's view reads +13.4 ps: the view's ``scan_en``
   check assumes a 30 ps transition at the pin, and the top's tree gives
   more (42.5 ps in runs/hsr_views.rst). A chip flow on the view should keep
   that margin on ``scan_en``.
+* The top's registers sit about 676 ps down its ``clk`` tree at SS, and each
+  port path carries 5% OCV on that latency. The trunk was not shortened.
 * The shift-to-capture sequence passes in simulation on the netlists of the
-  run of runs/hsr_top_window.rst. The faulty order fails on tiles 6 and 7 and on 2
-  of the 71 core flops fed from ``scan_clk3`` flops, and nowhere else.
+  release run. The faulty order fails on tiles 6 and 7 and on 2 of the 71
+  core flops fed from ``scan_clk3`` flops, and nowhere else.
 * No sequence is specified for changing ``test_mode``. It is held static in
   each mode and is never timed.
-* The insertion delays of ``reg_clk`` and the scan clocks are not in any run
-  record.
 * Figures in the tables above that name records of earlier passes are of
-  those databases; runs/hsr_closure.rst gives the rebuild's.
+  those databases; runs/hsr_release_run.rst gives the release run's.

@@ -300,3 +300,12 @@ fakeram7_256x34 model, so they are estimates.
      - 2 router violations, DRC clean
      - not kept
      - Hold cells, the port register window (hsr_top_window.rst)
+   * - tile and top, ``make signoff`` of commit ``97996ad`` from an empty build folder (own checks at ``4665211``)
+     - GDS, full sign-off PASS at both levels, ``--release`` PASS
+     - tile +23.8, top +10.7
+     - 0
+     - tile +4.5, top +3.9
+     - 0
+     - 0 router violations, DRC clean
+     - tile 6,591, top 4,288
+     - Release run: make signoff from an empty build folder (hsr_release_run.rst)

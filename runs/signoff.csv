@@ -21,8 +21,8 @@ hsr_top,exceptions,17
 hsr_top,hold_slack_ns,0.003926
 hsr_top,max_delays_ns,3.3889
 hsr_top,period_ns,0.8889
-hsr_top,power_mw,175.266
-hsr_top,setup_slack_ns,0.010968
+hsr_top,power_mw,175.265
+hsr_top,setup_slack_ns,0.010681
 hsr_top,synth_cells,19573
 hsr_top,timed_endpoints,34543
-hsr_top,wire_length_um,463649
+hsr_top,wire_length_um,463648
