@@ -226,8 +226,8 @@ The first synthesis replaced these figures. The scan-swapped cell area is
 6,103 um2, so the core at 60% is 10,172 um2, or 85.3 x 120.4 um at aspect
 1.4, and the tile outline with its margin is 87.4 x 122.6 um. The placed tile
 is 59.0% full (run record "Tile placement at 1.125 GHz"). The die figures
-below still show the planned derivation, and the placed die is given in the
-run record of the top's placement.
+below still show the planned derivation; the figures as built are in the
+section "As built" at the end.
 
 Die
 ~~~
@@ -713,3 +713,105 @@ simulation and proved equivalent to the previous form.
 A later RTL change needs a reason from a report, a review finding or a
 failing test. Its commit message names that reason, and the design review
 gets a row for it.
+
+As built
+--------
+
+The planned figures above are replaced here by those of the release run,
+``make signoff`` from an empty build folder (runs/hsr_release_run.rst). The
+derivations are those that flow/hsr_tile/floorplan.tcl and
+flow/hsr_top/floorplan.tcl compute from synthesis. Top figures rest on the
+tile's views and the typical-only fakeram7_256x34 model, so they are
+estimates.
+
+Tile outline
+~~~~~~~~~~~~
+
+* Synthesis gives 42,637 cells, 6,728 of them flops and 74 clock gates.
+  Counted with every flop as the SDFH cell that scan makes of it, they take
+  6,130.8 um2.
+* The tree and functional repair were measured to add 5.6% on an earlier
+  tile (TILE_GROWTH = 1.056). At 60% the core is then 6,130.8 x 1.056 / 0.6 =
+  10,790 um2. With height = 1.4 x width, the width is sqrt(10,790 / 1.4) =
+  87.79 um, or 87.804 um on the 0.054 um site grid.
+* With a 1.08 um margin the die is 89.964 um wide. 1.4 times that, less the
+  margins, rounded up to 0.27 um rows, gives a core 123.930 um tall and a die
+  126.090 um tall: 89.964 x 126.090 um, 11,344 um2, aspect 1.402.
+* Routed, the tile holds 46,217 cells with 6,591.5 um2 of cell area: 60.6% of
+  the core in cells and 61.0% with taps, against 60% (-3/+5). The cells grew
+  7.5% from the floorplan's count, of which the outline allowed 5.6%.
+
+Die
+~~~
+
+* Width: a side strip of 8.046 um on each side (8 um on the site grid), two
+  tiles of 89.964 um and a centre channel of 9.990 um (10 um, rounded down)
+  make a core of 206.010 um; with the 1.08 um margins the die is 208.170 um
+  wide.
+* Height: the south strip is set by the planes. Each plane is 8.93 x 42 um,
+  and 1.08 um below, 2 um of halo on each side and a 12 um band above for the
+  spine and control make 59.08 um, 59.13 um on the row grid. The top's own
+  cells at synthesis (2,704 um2) at 60% with 30% for scan and repair would
+  need less. Four tile rows of 126.090 um, three row channels of 4.05 um and
+  the 1.08 um gap at the top edge add 517.59 um, so the core is 576.72 um and
+  the die 578.880 um tall.
+* The die is 208.170 x 578.880 um, 120,505 um2, against the goal of at most
+  131,000 um2. The top's own logic holds 27,196 cells with 4,288 um2 of cell
+  area beside 92,249 um2 of tiles and planes.
+
+Clocking
+~~~~~~~~
+
+The tile's registers sit 280.4 ps on average behind its ``clk`` pin at SS
+(168.1 ps at FF), with a tree of 263.6 to 328.3 ps. The top reaches the
+eight tile pins at 385.0 to 392.1 ps at SS, so their registers arrive 3.5
+to 10.5 ps before the mean of the top's own registers (675.9 ps), within the
+25 ps window. At FF they are 3.1 to 21.8 ps
+late. The top's own registers run from 627.2 to 736.9 ps at SS; the spread
+is partly useful skew. ``reg_clk`` reaches its 63 registers at 709.7 ps on
+average, delayed to the core tree's arrival, since both run on
+``scan_clk0`` in the test modes (make physical-report).
+
+Power
+~~~~~
+
+* Tile: M5 straps at 1.8 um and M6 at 2.7 um. Worst static drop 0.136%
+  (VDD) in functional mode at its 16.64 mW, and 0.207% (VSS) at 1.25 times
+  the shift power.
+* Top: M5 and M6 at 2.7 um (M5 at 1.08 um over each plane), M7 at 5.4 um
+  landing on the tiles' M6, M8 and M9 in pairs three to a bump pitch, each
+  M8 strap over the south strip and each M9 strap with a twin of its net.
+  Worst static drop 1.922% (VDD, at plane ``u_plane_bank1_view1``) in
+  functional mode at 175.3 mW, and 2.220% at 1.25 times the shift power.
+* The two levels' worst drops add to at most 2.058% in functional mode and
+  2.393% in shift, within 2.4% and 3.0%.
+
+Sizes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``hsr_tile``
+     - ``hsr_top`` (own logic)
+     - block
+   * - cells after synthesis
+     - 42,637
+     - 19,573
+     - 360,669
+   * - registers
+     - 6,728
+     - 3,761
+     - 57,585
+   * - placed cells
+     - 46,217
+     - 27,196
+     - 396,932
+   * - cell area
+     - 6,591.5 um2
+     - 4,288.1 um2
+     - 57,020 um2
+
+The block column is eight tiles and the top's own logic. Placed cells count
+what sign-off counts in each layout.

@@ -27,6 +27,12 @@ How it ran
    * - own checks, first start (stopped, see below)
      - ``97996ad``
      - 07:03 to 07:06
+   * - own checks, second start (stopped, see below)
+     - not committed
+     - 07:06 to 07:07
+   * - tile views written again (``make top-views``)
+     - ``4665211``
+     - 07:10 to 07:11
    * - own checks: top ``signoff run --record``, reset-sim, scan-sim,
        scan-capture-sim, physical-report, then flat-timing and shift-ir,
        then ir-maps
@@ -47,16 +53,21 @@ once (``signoff-top`` beside ``layout-checks``, which started a make of its
 own). Both found the views stamp changed, because the first make had looked
 up the tile's SPEF before the tile existed, and both wrote the tile views
 again; and the two wrote the stage stamps at the same time, which left the
-tile's 3_pdn stamp empty. The makes were stopped before any other stage ran.
-Commit ``4665211`` changes only the Makefile: own-checks runs three makes
-one after another. Before the own checks ran again, every input hash in the
-22 stage stamps of both levels was checked against the files of
-``4665211`` and matched, the views were written once more (the same
-checksums as the stamps held) and the tile's 3_pdn stage ran again on its
-empty stamp, with a database of the same checksum as before, so no later
-stage ran. Every database that the checks read is the one that
-``make signoff`` of ``97996ad`` built; ``4665211`` differs from it in the
-Makefile's own-checks rule and in documents only.
+tile's 3_pdn stamp empty. The makes were stopped at 07:06, and make deleted
+the view files it had been writing. A second start at 07:06, from a first
+version of the fix that also changed flow/hsr_top/rules.mk, ran the tile's
+3_pdn stage again on its empty stamp (its database came out with the same
+checksum as before, so no later tile stage ran) and was stopped at once:
+rules.mk is an input of the top's stages from the clock tree on, so that
+version would have rebuilt them. It never landed. Commit ``4665211``
+changes only the Makefile: own-checks runs three makes one after another.
+At ``4665211`` every input hash in the 22 stage stamps of both levels was
+checked against its file and matched (the view files aside, which were
+missing); ``make top-views`` wrote the views again with the checksums that
+the stamps held, and the own checks then ran. Every database that the
+checks read is the one that ``make signoff`` of ``97996ad`` built;
+``4665211`` differs from ``97996ad`` in the Makefile's own-checks rule and
+in documents only.
 
 The one change since the previous run
 -------------------------------------
