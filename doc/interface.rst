@@ -293,6 +293,18 @@ sees ``reg_ack`` low. The registers live in the core domain, so a read
 returns the value that the core holds, and ``reg_ack`` for a write is given
 only after the core has taken the new value.
 
+The core takes each transfer in one ``clk`` cycle. A read returns the values
+held in that cycle, and a write takes effect at the edge that ends it. From
+release 1.1 this cycle is specified, so that a count access can be checked
+against the dispatch stream. The port is idle from the second rising edge of
+``reg_clk`` after the edge at which ``reg_ack`` falls. A request made on an
+idle port is registered by the first rising edge of ``reg_clk`` at which
+``reg_req`` is high, and the core takes it in the cycle that ends at the
+third rising edge of ``clk`` after that edge. This holds for ideal
+synchronizers, as in simulation. In silicon the first synchronizer stage can
+add a cycle, and a host cannot know the cycle in any case, because the two
+clocks are asynchronous.
+
 .. list-table::
    :header-rows: 1
 
@@ -321,9 +333,20 @@ only after the core has taken the new value.
      - 23:0
      - 0xFFFFFF
      - depth that each screen tile starts from
+   * - 0x04
+     - ``VISIBLE_COUNT``
+     - 31:0
+     - 0
+     - covered pixel-views sent on the dispatch stream, added in release 1.1
 
 Unused bits read as 0 and are ignored on write. A read of any other address
 returns 0, and a write to one is acknowledged and has no effect.
+
+In release 1.0 no register was wider than 24 bits, so ``reg_rdata[31:24]``
+always read 0 and ``reg_wdata[31:24]`` were always ignored. This changed in
+release 1.1: ``reg_rdata[31:24]`` carry the top byte of ``VISIBLE_COUNT`` in
+a read of 0x04 and read 0 at every other address, and ``reg_wdata[31:24]``
+are used by a write to 0x04 and ignored at every other address.
 
 Each primitive samples both offsets, the depth function and the clear depth
 in the cycle in which it is accepted at ``prim_valid`` and ``prim_ready``,
@@ -332,6 +355,32 @@ rises uses the old value. One accepted after ``reg_ack`` of the write is seen
 high uses the new value. For a primitive accepted between these two points
 the order is free. A read that overlaps a write from the same port cannot
 occur, because the port carries one transfer at a time.
+
+Visible pixel-view count
+------------------------
+
+``VISIBLE_COUNT`` was added in release 1.1. It counts the covered
+pixel-views that leave on the dispatch stream, so that software can tell how
+many pixel-views of a frame were left visible.
+
+* Each dispatch entry transferred with ``end`` clear adds the number of set
+  bits in its mask (1 to 8). An end marker adds nothing, and an entry held
+  with ``disp_ready`` low adds nothing until it is transferred.
+* A write to 0x04 loads all 32 bits of ``reg_wdata``, so a write of 0 clears
+  the count.
+* Where the core takes a write to 0x04 in the cycle of a transfer, the
+  written value replaces the old count and the entry of that cycle adds to
+  it.
+* A read of 0x04 returns the count held in the cycle in which the core takes
+  the read, which does not yet include an entry transferred in that cycle.
+* The count wraps modulo 2^32.
+
+For a frame total the host loads 0 before the frame's first primitive, and
+reads after the frame's last end marker has been transferred and before the
+next frame's first entry. A read while entries are being transferred returns
+the count of a cycle that the host cannot know. A frame of two 3,000 x 3,000
+views is 188 x 188 screen tiles of at most 512 pixel-views, 18,096,128 in
+all, so a count loaded with 0 does not wrap within a frame.
 
 Resets
 ------
@@ -374,19 +423,24 @@ new sequence, with the next primitive treated as the first of a screen tile
 and the dispatch sequence at 0. While the register domain is in reset
 ``reg_ack`` is low.
 
-A core reset alone sets the registers to their reset values. A register
-transfer in progress during it is acknowledged after the core leaves reset,
-and a write in it then takes effect. The exception is a write that the
-core took just before the reset: its acknowledge crosses to the register
-clock in up to 3 ``reg_clk`` cycles, and the reset clears the write. So a
-write whose ``reg_ack`` is seen high before ``rst_n`` rises, or within 3
-``reg_clk`` cycles after, can be cleared by that reset, and the host
-rewrites the registers after a core reset.
+A core reset alone sets the registers to their reset values, and from
+release 1.1 it clears ``VISIBLE_COUNT``. A register transfer in progress
+during it is acknowledged after the core leaves reset, and a write in it then
+takes effect. The exception is a write that the core took just before the
+reset: its acknowledge crosses to the register clock in up to 3 ``reg_clk``
+cycles, and the reset clears the write. So a write whose ``reg_ack`` is seen
+high before ``rst_n`` rises, or within 3 ``reg_clk`` cycles after, can be
+cleared by that reset, and the host rewrites the registers after a core
+reset. A read whose request is registered while the core is in reset is
+taken as the core leaves reset, so it returns the reset values (stated from
+release 1.1).
 
 A register reset alone abandons a transfer in progress without an
-acknowledge. Whether its write takes effect is free. Once the register domain
-leaves reset, the next transfer starts only after the core half of the
-handshake has returned to idle, and it completes normally.
+acknowledge. Whether its write takes effect is free. It leaves the core
+registers as they are, and from release 1.1 the count goes on counting
+through it. Once the register domain leaves reset, the next transfer starts
+only after the core half of the handshake has returned to idle, and it
+completes normally.
 
 Both resets together clear both halves, and the registers take their reset
 values, provided that ``rst_n`` rises no earlier than 4 ``clk`` cycles after
