@@ -414,6 +414,93 @@ and in the flow.
        (commit ``97996ad``).
      - Top sign-off routing on the release run (runs/hsr_release_run.rst).
 
+Release 1.1 review
+------------------
+
+Release 1.1 adds the visible pixel-view count as a functional ECO on release
+1.0's routed top. The change plan was reviewed once, before the change was
+made, with only the requirements, the plan and release 1.0's documents and
+RTL to hand. Its five findings were all rated serious, and the plan took each
+fix. The bench's count run, which covers E3 and E4, passes with the patched
+RTL, and so do the mutants and coverage of the ECO's configuration. The
+ECO's layout has not been signed off yet, so the sign-off and own-check runs
+named for E1, E2 and E5 have not run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 16 26 7 22 25
+
+   * -
+     - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The read path had no bits 31 to 24.
+     - Release 1.0 ties ``reg_rdata[31:24]``, and ``hold_data``,
+       ``core_read_data`` and ``reg_rdata`` hold 24 bits. After 16,777,216
+       pixel-views a read of 0x04 returns 0 in its top byte, and equivalence
+       with the patched RTL fails.
+     - serious
+     - Eight new flops each in ``hold_data``, ``core_read_data`` and
+       ``reg_rdata``. The register-domain ones join the register tree's
+       leaves and the register chain (32), the core ones the core leaves and
+       chain 33, beside the count flops on chains 33 to 35. The tie cell goes as a listed exception of the frozen
+       placement, and the two allow rows for bits 31 to 24 stay in release
+       1.0's configuration only.
+     - Equivalence with the resynthesized patched top, the ECO's sign-off
+       clocks and slack in shift and capture, and the scan shift simulation
+       of the ECO netlist (eco-scan-sim).
+   * - E2
+     - The count flops are ``disp_ready`` port registers with no budget.
+     - ``disp_ready`` arrives 445 ps into the 888.9 ps cycle. With the clear
+       and the population count after it, about 400 ps of adder leave no
+       room once 27 ps of uncertainty are taken, and ``disp_ready`` is
+       already the top's worst port path.
+     - serious
+     - ``disp_ready`` only selects between two sums built from flops. The
+       RTL keeps ``base`` and ``sum`` as nets, since a free mapping pulled
+       ``disp_ready`` eight gates back into the carry chain; kept, it is
+       three gates from every count flop. The count flops join the leaves of
+       the dispatch and depth port registers, and no useful-skew move is
+       made in the ECO.
+     - The ECO's sign-off slack at SS, its clocks check (port skew) and hold
+       at FF.
+   * - E3
+     - The top byte and the wrap could not be tested.
+     - At two pixel-views a cycle bit 24 first sets after 8.4 M cycles and
+       the count wraps after 2.1 G. A write that could only clear would let a
+       mutant on bit 31 or on the carry out of bit 23 survive.
+     - serious
+     - A write loads all 32 bits. The bench loads 0xFFFFFF00 and sees the
+       wrap after 256 pixel-views.
+     - Top bench, count run, and the mutants of the ECO configuration.
+   * - E4
+     - A count per screen tile could not be had.
+     - A screen tile lasts about 262 cycles and a register read 56 to 67,
+       and nothing ties a read to an end marker.
+     - serious
+     - The stated use is a frame total: the host loads 0 before the frame
+       and reads after its last end marker and before the next frame's
+       first entry. A read during traffic returns the count of an unknown
+       cycle.
+     - The specification's count section. Top bench, count run: frame
+       totals against the model, and reads in traffic against the bench's
+       own count in the cycle in which the core takes them.
+   * - E5
+     - Swapping in resynthesized modules breaks the frozen placement.
+     - The top is synthesized hierarchically, so a patched ``hsr_regs``
+       comes back renumbered. A netlist diff removes and adds every cell,
+       and drops release 1.0's hold repair in ``u_regs``.
+     - serious
+     - Every released cell is kept. The counter is synthesized alone and
+       added, the read of 0x04 is ORed in at the ``core_read_data`` D pins,
+       and only the nets whose pins changed are routed again.
+     - The ECO's frozen check (placement, pins, pin order, outline, ports)
+       and its goals on cells added, cells moved and nets rerouted, and
+       equivalence.
+
 Results so far
 --------------
 
