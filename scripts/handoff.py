@@ -94,10 +94,17 @@ def build_path(build, name):
     return build / name[len("build/"):] if name.startswith("build/") else ROOT / name
 
 
-def stage_history(build, level, stage, history):
+# The ECO's stages keep their stamps beside their folder (build/eco/stamps for build/eco/hsr_top).
+def stamp_path(build, folder, stage):
+    own = build / folder / "stamps" / stage
+    beside = (build / folder).parent / "stamps" / stage
+    return beside if beside.exists() and not own.exists() else own
+
+
+def stage_history(build, level, folder, stage, history):
     stages = []
     while stage:
-        stamp = build / level / "stamps" / stage
+        stamp = stamp_path(build, folder, stage)
         if not stamp.exists():
             stages.append({"stage": stage, "commit": None, "note": "no stamp"})
             break
@@ -105,6 +112,8 @@ def stage_history(build, level, stage, history):
         sources = {name: digest for name, digest in inputs.items() if not name.startswith("build/")}
         commit, last = history.origin(sources)
         entry = {"stage": stage, "commit": commit, "unchanged_until": last}
+        if folder != level:
+            entry["folder"] = f"build/{folder}"
         if commit is None:
             entry["note"] = "its scripts match no commit"
         changed = [name for name, digest in sources.items()
@@ -112,14 +121,14 @@ def stage_history(build, level, stage, history):
         if changed:
             entry["changed_since"] = changed
         stages.append(entry)
-        earlier = None
+        earlier = (folder, None)
         for name, digest in inputs.items():
-            match = re.fullmatch(rf"build/{level}/(\w+)\.(odb|v)", name)
-            if match and (build / level / "stamps" / match.group(1)).exists():
-                earlier = match.group(1)
+            match = re.fullmatch(r"build/(\S+)/(\w+)\.(odb|v)", name)
+            if match and match.group(1) in (folder, level) and stamp_path(build, *match.group(1, 2)).exists():
+                earlier = match.group(1, 2)
                 if not build_path(build, name).exists() or sha256(build_path(build, name)) != digest:
                     entry["note"] = f"{name} was rebuilt after this stage ran"
-        stage = earlier
+        folder, stage = earlier
     return stages
 
 
@@ -154,7 +163,7 @@ def macro_libs(level, corner, views):
 
 
 # PRODUCTION
-def produce(build, out, level, stage, history):
+def produce(build, out, level, stage_dir, stage, run, history):
     folder = out / level
     work = out / "work" / level
     folder.mkdir(parents=True, exist_ok=True)
@@ -164,9 +173,9 @@ def produce(build, out, level, stage, history):
         if old != description and old.exists():
             old.unlink()
 
-    database = build / level / f"{stage}.odb"
-    gds = build / level / f"{stage}.gds"
-    signoff = build / "signoff" / level
+    database = build / stage_dir / f"{stage}.odb"
+    gds = build / stage_dir / f"{stage}.gds"
+    signoff = build / "signoff" / run
     for needed in (database, gds, signoff / "report.json"):
         if not needed.exists():
             fail(level, f"{needed} not found")
@@ -174,7 +183,7 @@ def produce(build, out, level, stage, history):
     facts = {"level": level, "stage": stage, "database": database, "gds": gds}
     facts["database_sha256"] = sha256(database)
     facts["gds_sha256"] = sha256(gds)
-    facts["stages"] = stage_history(build, level, stage, history)
+    facts["stages"] = stage_history(build, level, stage_dir, stage, history)
     facts["commit"] = facts["stages"][0]["commit"]
     if facts["commit"] is None:
         fail(level, f"the scripts of stage {stage} match no commit")
@@ -183,10 +192,13 @@ def produce(build, out, level, stage, history):
     # The SPEF comes from the sign-off run, which must have read this database, GDS and constraints.
     report = json.loads((signoff / "report.json").read_text())
     facts["signoff"] = {"version": report.get("version"), "verdict": report.get("verdict")}
+    if run != level:
+        facts["signoff"]["run"] = f"build/signoff/{run}"
     if report.get("verdict") not in ("PASS", "OPEN"):
         fail(level, f"sign-off verdict {report.get('verdict')}")
     inputs = report.get("inputs", {})
-    signed = {f"build/{level}/{stage}.odb": facts["database_sha256"], f"build/{level}/{stage}.gds": facts["gds_sha256"]}
+    signed = {f"build/{stage_dir}/{stage}.odb": facts["database_sha256"],
+              f"build/{stage_dir}/{stage}.gds": facts["gds_sha256"]}
     for mode in MODES:
         signed[f"constraints/{level}_{mode}.sdc"] = sha256(ROOT / "constraints" / f"{level}_{mode}.sdc")
     for name, digest in signed.items():
@@ -363,7 +375,7 @@ def read_description(out, level, database_sha256):
 
 
 # MANIFEST
-def describe(build, out, facts, read_back, description_read, timing):
+def describe(build, out, facts, read_back, description_read, timing, tile_chains, release):
     level = facts["level"]
     folder = out / level
     stage = facts["stage"]
@@ -416,7 +428,7 @@ def describe(build, out, facts, read_back, description_read, timing):
     if description.exists():
         read_back[description.name] = [description_read] if description_read else []
         entry(description.name, "scan chain description", f"scripts/scan_chains.tcl on {database}",
-              ["build/hsr_tile/scan_chains.txt for the tiles' chains"] if top else [])
+              [f"{tile_chains} for the tiles' chains"] if top else [])
 
     listed = {item["file"] for item in entries} | {"manifest.json"}
     for path in folder.iterdir():
@@ -428,6 +440,7 @@ def describe(build, out, facts, read_back, description_read, timing):
     level_failures = [message for message in failures if message.startswith(level + ":")]
     manifest = {
         "level": level,
+        **({"release": release} if release else {}),
         "result": "FAIL" if level_failures else "PASS",
         "failures": level_failures,
         "stage": stage,
@@ -463,25 +476,82 @@ def reread(out, level):
             fail(level, f"{item['file']} differs from the manifest ({path.stat().st_size} bytes, {item['bytes']} listed)")
 
 
+# RELEASE MANIFEST
+# Names the release of every level in a hand-off that carries levels of an earlier release.
+def write_release(out, release, levels):
+    entries = []
+    for level, level_release in levels:
+        path = out / level / "manifest.json"
+        if not path.exists():
+            fail(level, f"{path} not found")
+            continue
+        manifest = json.loads(path.read_text())
+        entries.append({"level": level, "release": level_release, "stage": manifest["stage"],
+                        "database": manifest["database"], "database_sha256": manifest["database_sha256"],
+                        "commit": manifest["commit"], "result": manifest["result"],
+                        "signoff": {key: value for key, value in manifest["signoff"].items() if key != "inputs"},
+                        "manifest": f"{level}/manifest.json", "manifest_sha256": sha256(path)})
+    head = git("rev-parse", "HEAD").strip()
+    modified = [line[3:] for line in git("status", "--porcelain", "--", *SCRIPTS).splitlines()]
+    (out / "manifest.json").write_text(json.dumps({"release": release, "result": "FAIL" if failures else "PASS",
+                                                   "levels": entries,
+                                                   "written_by": {"commit": head, "modified": modified}}, indent=1) + "\n")
+
+
+def reread_release(out):
+    if not (out / "manifest.json").exists():
+        fail("handoff", f"{out / 'manifest.json'} not found")
+        return
+    manifest = json.loads((out / "manifest.json").read_text())
+    for entry in manifest["levels"]:
+        path = out / entry["manifest"]
+        if not path.exists() or sha256(path) != entry["manifest_sha256"]:
+            fail(entry["level"], f"{entry['manifest']} differs from {out / 'manifest.json'}")
+
+
 def main():
     if len(sys.argv) > 1 and sys.argv[1] == "--read-gds":
         sys.exit(read_gds(*sys.argv[2:8]))
     parser = argparse.ArgumentParser(description="Hand-off views of the signed-off levels")
     parser.add_argument("--build", type=Path, default=ROOT / "build", help="build root")
     parser.add_argument("--out", type=Path, help="hand-off folder (default BUILD/handoff)")
-    parser.add_argument("--level", action="append", required=True, help="LEVEL:STAGE, tile first")
+    parser.add_argument("--level", action="append", required=True,
+                        help="LEVEL:STAGE, tile first, or LEVEL:FOLDER/STAGE for a stage outside BUILD/LEVEL")
+    parser.add_argument("--signoff", action="append", default=[], metavar="LEVEL=NAME",
+                        help="sign-off run of a level under BUILD/signoff, LEVEL by default")
+    parser.add_argument("--tile-chains", default="build/hsr_tile/scan_chains.txt",
+                        help="tile chain description that the top's description was written with")
+    parser.add_argument("--release", help="release of the hand-off, named with each level's in OUT/manifest.json")
+    parser.add_argument("--earlier", action="append", default=[], metavar="LEVEL=RELEASE",
+                        help="level carried unchanged from an earlier release")
     parser.add_argument("--read-back", action="store_true", help="only check and read back an existing hand-off")
     args = parser.parse_args()
     build = args.build.resolve()
     out = (args.out or build / "handoff").resolve()
-    levels = [item.split(":", 1) for item in args.level]
+    levels = []
+    stage_dirs = {}
+    for item in args.level:
+        level, path = item.split(":", 1)
+        folder, _, stage = path.rpartition("/")
+        levels.append((level, stage))
+        stage_dirs[level] = folder or level
+    try:
+        runs = dict(item.split("=", 1) for item in args.signoff)
+        earlier = dict(item.split("=", 1) for item in args.earlier)
+    except ValueError:
+        parser.error("--signoff and --earlier take LEVEL=NAME")
+    if not set(runs) | set(earlier) <= set(stage_dirs):
+        parser.error("--signoff or --earlier names a level that no --level gives")
+    if earlier and not args.release:
+        parser.error("--earlier needs --release")
+    releases = {level: earlier.get(level, args.release) for level, _ in levels}
 
     facts = {}
     if not args.read_back:
         history = History()
         jobs = []
         for level, stage in levels:
-            produced = produce(build, out, level, stage, history)
+            produced = produce(build, out, level, stage_dirs[level], stage, runs.get(level, level), history)
             if produced:
                 facts[level], level_jobs = produced
                 jobs += level_jobs
@@ -489,6 +559,8 @@ def main():
     else:
         for level, _ in levels:
             reread(out, level)
+        if args.release:
+            reread_release(out)
 
     texts = run_all([job for level, _ in levels for job in read_jobs(out, level)])
     read_back, timing = read_back_texts(texts)
@@ -506,9 +578,15 @@ def main():
         if level not in facts:
             continue
         description_read = read_description(out, level, facts[level]["database_sha256"])
-        manifest = describe(build, out, facts[level], read_back, description_read, timing)
+        manifest = describe(build, out, facts[level], read_back, description_read, timing, args.tile_chains,
+                            releases[level])
         print(f"HANDOFF {level}: {len(manifest['files'])} files, stage {stage}, commit {manifest['commit']}, "
               f"manifest {out / level / 'manifest.json'}")
+
+    if args.release and not args.read_back:
+        write_release(out, args.release, [(level, releases[level]) for level, _ in levels])
+        print(f"HANDOFF release {args.release}: " + ", ".join(f"{level} of {releases[level]}" for level, _ in levels)
+              + f", manifest {out / 'manifest.json'}")
 
     if failures:
         print(f"HANDOFF FAIL: {len(failures)} failures")

@@ -348,6 +348,9 @@ def main():
     flow_home = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
     parser.add_argument("--ram-lef", type=Path, default=flow_home / "platforms/asap7/lef/fakeram7_256x34.lef")
     parser.add_argument("--out", type=Path, default=ROOT / "runs")
+    parser.add_argument("--level", choices=LEVELS, action="append", help="level to draw, both by default")
+    parser.add_argument("--run", dest="runs", action="append", default=[], metavar="LEVEL=NAME",
+                        help="sign-off run of a level, which also names its pictures (the level by default)")
     arguments = parser.parse_args()
 
     try:
@@ -356,6 +359,12 @@ def main():
         parser.error("--def takes LEVEL=FILE")
     if sorted(defs) != sorted(LEVELS):
         parser.error(f"--def is needed for exactly {', '.join(LEVELS)}")
+    try:
+        runs = dict(item.split("=", 1) for item in arguments.runs)
+    except ValueError:
+        parser.error("--run takes LEVEL=NAME")
+    if not set(runs) <= set(LEVELS):
+        parser.error(f"--run names a level other than {', '.join(LEVELS)}")
 
     # Floorplans
     # The tile's outline in the top is its own die, read from the tile's DEF.
@@ -376,13 +385,14 @@ def main():
     # Maps
     arguments.out.mkdir(parents=True, exist_ok=True)
     failed = False
-    for level in LEVELS:
+    for level in arguments.level or LEVELS:
         die, outlines = floorplans[level]
+        run = runs.get(level, level)
         sources = {
             "functional": {
-                "log": arguments.signoff / level / "ir/VDD.log",
-                "VDD": arguments.signoff / level / "ir/VDD.voltage.csv",
-                "VSS": arguments.signoff / level / "ir/VSS.voltage.csv",
+                "log": arguments.signoff / run / "ir/VDD.log",
+                "VDD": arguments.signoff / run / "ir/VDD.voltage.csv",
+                "VSS": arguments.signoff / run / "ir/VSS.voltage.csv",
             },
             "shift": {
                 "log": arguments.shift / f"{level}.log",
@@ -391,7 +401,7 @@ def main():
             },
         }
         for workload, paths in sources.items():
-            picture = arguments.out / f"{level}_ir_{workload}.png"
+            picture = arguments.out / f"{run}_ir_{workload}.png"
             try:
                 case = build_case(level, workload, paths, die, PIXELS_PER_UM[level])
             except InputError as error:

@@ -61,8 +61,8 @@ def output_ports(path, module):
     return ports
 
 
-def compile_level(name, level, rtl_dir, flow_home, out_dir, problems):
-    design = json.loads((ROOT / level["design"]).read_text())
+def compile_level(name, level, design_file, rtl_dir, flow_home, out_dir, problems):
+    design = json.loads((ROOT / design_file).read_text())
     sources = []
     for file in design["files"]:
         path = Path(file)
@@ -214,8 +214,13 @@ def main():
     parser.add_argument("--rtl", default="rtl", help="RTL folder, rtl/ by default")
     parser.add_argument("--out", default="build/reset_sim", help="output folder")
     parser.add_argument("--level", choices=sorted(LEVELS), action="append", help="level to run, both by default")
+    parser.add_argument("--design", action="append", default=[], metavar="LEVEL=FILE",
+                        help="design file of a level in place of its own, for example after an ECO")
     parser.add_argument("--flow-home", default=os.environ.get("ORFS_HOME", "/opt/orfs/flow"))
     arguments = parser.parse_args()
+    designs = dict(item.split("=", 1) for item in arguments.design if "=" in item)
+    if len(designs) != len(arguments.design) or not set(designs) <= set(LEVELS):
+        parser.error(f"--design takes LEVEL=FILE with LEVEL one of {', '.join(sorted(LEVELS))}")
 
     rtl_dir = (ROOT / arguments.rtl).resolve()
     out_dir = (ROOT / arguments.out).resolve()
@@ -226,7 +231,7 @@ def main():
     for name in arguments.level or list(LEVELS):
         level = LEVELS[name]
         problems = []
-        image = compile_level(name, level, rtl_dir, flow_home, out_dir, problems)
+        image = compile_level(name, level, designs.get(name, level["design"]), rtl_dir, flow_home, out_dir, problems)
         summary = run_level(name, level, image, rtl_dir, out_dir, problems) if image else None
 
         if summary:
