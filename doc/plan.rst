@@ -815,3 +815,20 @@ Sizes
 
 The block column is eight tiles and the top's own logic. Placed cells count
 what sign-off counts in each layout.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the visible pixel-view count (Interface, Visible pixel-view
+count) as a functional ECO on release 1.0's routed top. ``hsr_visible_count``
+sits in the core domain beside the resolver's dispatch register, in the east
+of the south strip, and reads the registered ``disp_valid`` and
+``disp_data`` and the port ``disp_ready``. Its 32 count flops are
+``disp_ready`` port registers: ``disp_ready`` only selects between a base
+(the count, or the written value on a load) and that base plus the entry's
+mask population, both built from flops, so that only three gates follow it
+ahead of the count flops. That path has not yet been timed on routed wires. ``hsr_regs`` decodes 0x04, and ``hold_data``, ``core_read_data``
+and ``reg_rdata`` gain bits 31 to 24. The patched top synthesizes to 20,157
+cells, 572 more than release 1.0. The ECO keeps every released cell and
+routes only the nets whose pins change; its state is in the run record
+(Release 1.1: visible pixel-view count by ECO).

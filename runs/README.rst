@@ -309,7 +309,7 @@ fakeram7_256x34 model, so they are estimates.
      - 0 router violations, DRC clean
      - tile 6,591, top 4,288
      - Release run: make signoff from an empty build folder (hsr_release_run.rst)
-   * - top, release 1.1 ECO (12_count on release 1.0's routed top), five runs
+   * - top, release 1.1 ECO (12_count on release 1.0's routed top), six runs
      - placed with hold repaired; detailed route stopped on DRT-1231 in its third iteration
      - +10.7 (before the route, new nets without wires)
      - 0

@@ -100,7 +100,7 @@ What failed on the way
   nets are kept now, and those only where the ECO left their pins as they
   were.
 - The detailed route stopped with DRT-1231 in its third iteration, 20 to 25
-  minutes in, on each of five runs:
+  minutes in, on each of six runs:
 
   ===  ============================================================  =============================================
   run  pin without an access point                                   change for the next run
@@ -110,6 +110,7 @@ What failed on the way
   3    ``u_resolver/record_tag[48]$_DFF_P_/SI``                       splices 12 um clear of new cells
   4    ``u_resolver/u_pixel_fifo/g_entry[4].word[21]$_DFF_P_/D``      untouched nets lose their guides
   5    ``u_resolver/u_pixel_fifo/g_entry[4].word[21]$_DFF_P_/D``      every net of that cell routed again
+  6    ``u_resolver/record_tag[48]$_DFF_P_/SI``                       none yet
   ===  ============================================================  =============================================
 
   The first pin was the scan input after which chain 34's new flops were
@@ -118,14 +119,23 @@ What failed on the way
   on kept wires. With the guides of untouched nets cleared the route took
   13,356 guides where it had 289,317, and still stopped there. The router's
   log reaches its file only when the tool exits, so the stage cannot read
-  the pin and retry by itself; the cells found so are listed in the script.
-  Run 6 was started with that list; see Not run.
+  the pin and retry by itself; the cell found so in run 4 is listed in the
+  script. In run 6 the route came back to ``record_tag[48]``, whose nets
+  the ECO no longer touches. In run 6's placed database ``record_tag[48]``
+  (192.1, 52.7 um) has new cells on three sides: ``count[24]`` and
+  ``count[25]`` in the row below, two counter gates in the row above and
+  one in its own row, where the fill around it was all taken.
+  ``g_entry[4].word[21]`` (168.4, 52.7 um) has no new cell within 0.6 um
+  and its fill is in place. So crowding may explain the first pin but not
+  the second, and the cause is not known. Not yet tried: the count flops
+  placed where the fill leaves room without taking all of it around a
+  released flop; all nets with a pin beside a new cell routed again, within
+  the goal of 1,144 rerouted nets.
 
 Not run
 -------
 
-- The ECO's detailed route to the end: run 6 was still routing when this
-  record was written. With it, 13_repair, the GDS, ``signoff run`` on
+- The ECO's detailed route to the end. With it, 13_repair, the GDS, ``signoff run`` on
   signoff/hsr_top_visible_count.toml, the own checks on the ECO top
   (``make eco-own-checks``) and release 1.1's hand-off have not run, so
   there are no figures for release 1.1's layout: no slack, IR, power or

@@ -22,9 +22,17 @@ commit `4665211`, which changes only how make runs them; see the record).
 Liberty views of the tile and on the typical-only fakeram7_256x34 model, so
 they are estimates. The run is recorded in runs/hsr_release_run.rst.
 
+Release 1.1 adds a visible pixel-view count (register 0x04,
+`VISIBLE_COUNT`) as a functional ECO on release 1.0's routed top, with the
+tile unchanged. Its specification, RTL, model and bench patches, ECO stages
+and sign-off configuration are here, and its bench, mutants and coverage
+pass; its layout is not finished and it is not signed off (see
+"Release 1.1").
+
 ## Targets and results
 
-Every figure below comes from that run (`make signoff` of commit `97996ad`
+The figures are release 1.0's; release 1.1 has none of its own yet. Every
+figure below comes from that run (`make signoff` of commit `97996ad`
 from an empty build folder, own checks at `4665211`,
 runs/hsr_release_run.rst); runs/signoff.csv holds the figures that
 `signoff run --record` wrote there. The pictures in runs/ (routed top and
@@ -85,7 +93,18 @@ runs/hsr_top_window.rst, runs/hsr_release_run.rst):
   inverted clock fails every run. This rests on that argument and on
   simulation, not on a proof.
 
+- Each own check (reset-sim, the floorplan rules, scan-sim, physical-report,
+  shift-ir, flat-timing) is seen to fail on a bad input: a `[[fault]]` in its
+  level's configuration plants a patch or a damaged built file, and the
+  command counts it caught (runs/hsr_own_check_faults.rst). The five tile
+  faults were caught in a whole `signoff run --release` of the tile (SIGNOFF
+  PASS, 29 checks). The top's flat-timing fault was caught from a copy of
+  the top's configuration without `release = true`, since the command takes
+  no `--only` with `--release`; a whole top `--release` with it has not run.
+
 Open:
+- Release 1.1 (see its section): no layout, sign-off or own-check results
+  yet.
 - The top's trunk was not shortened (L3): the top's flops sit about 676 ps
   down the tree at SS, and each port path carries 5% OCV on that latency.
   Sign-off passes with it.
@@ -111,6 +130,49 @@ and read back the views of both levels (HANDOFF PASS). The commits after
 `4665211` change only documents, run records and pictures: this README, the
 records in runs/ and the notes in doc/ that give the run's figures.
 
+## Release 1.1
+
+Release 1.1 adds register 0x04 `VISIBLE_COUNT` (doc/interface.rst,
+Registers and Visible pixel-view count): the count of covered pixel-views
+sent on the dispatch stream, loaded by a write, cleared by the core reset,
+read in full on all 32 bits of the register port. It is made the way a
+change after tape-out is made, and release 1.0 still builds exactly as it
+did, with the same stage stamps:
+
+- rtl/, tb/, model/, tests/, constraints/ and flow/ are release 1.0's. The
+  RTL, model and bench changes are patches in eco/, which `make eco-source`
+  applies to a copy in build/eco/source, where the patched model writes the
+  test cases again.
+- `make eco-count-synth` synthesizes the new counter alone with the top's
+  settings; `make eco-synth` synthesizes the whole patched top, which
+  equivalence compares with the ECO's netlist.
+- `make eco-top` runs the ECO on release 1.0's routed top
+  (build/hsr_top/11_vt.odb): 12_count (eco/visible_count.tcl) adds the
+  counter and the register port's new bits and keeps every released cell,
+  repairs hold on the new paths and routes the nets whose pins changed;
+  13_repair (eco/visible_count_repair.tcl) repairs the extracted ECO.
+- signoff/hsr_top_visible_count.toml signs off the result with the same
+  locked limits, release 1.0's tile views and GDS, a [frozen] table on
+  release 1.0's top, and goals on cells added (1,144), cells moved (0) and
+  nets rerouted (1,144), set from the patched top's synthesis (572 cells
+  more than release 1.0's) before the ECO ran. `make eco-own-checks` runs
+  the project's own checks on the ECO top with release 1.0's tile, and
+  `make eco-handoff` writes release 1.1's views.
+- `make signoff` runs the ECO and its sign-off beside release 1.0's own
+  checks, then the ECO's own checks.
+
+Done so far (commit `46e2225`): the specification, the patches, the bench
+(a count run, and exact checks of every read of 0x04), `signoff run --only
+lock,design,bench,mutants,coverage` PASS on the patched copy (30 of 30
+mutants, 100% of lines and branches) and in CI, and the ECO's own-check and
+hand-off targets, tried with release 1.0's top in place of the ECO's. Before
+its route the ECO keeps release 1.0's worst setup (+10.7 ps) and hold
+(+3.9 ps) with the new paths' hold repaired. Open: the ECO's detailed route
+stopped on six runs with DRT-1231 (a released pin beside the change left
+without an access point; runs/hsr_top_visible_count_eco.rst), so release
+1.1 has no layout, no sign-off run and no own-check results, no clean
+`make signoff` with the ECO has run, and `v1.1` is not tagged.
+
 ## Tools and test
 
 The project needs the installed tools: `signoff` (the project's sign-off
@@ -119,7 +181,8 @@ Yosys with read_slang, Verilator, Icarus Verilog, KLayout, OpenROAD-flow-scripts
 with its ASAP7 platform and fakeram7_256x34, GNU make and Python 3.
 
 The test command is `make ci`. It runs the four-state reset simulation and,
-for both levels, `signoff run --only lock,design,bench,mutants,coverage`; the
+for both levels and for release 1.1's configuration on its patched copy,
+`signoff run --only lock,design,bench,mutants,coverage`; the
 tile's flow through placement with its checks for unconstrained endpoints,
 unmatched constraints, illegal placement and unconnected supplies, and
 scripts/check_floorplan.tcl; then `signoff run --early` on the placed tile
@@ -133,8 +196,11 @@ scan-sim (scan chain description and shift simulation), scan-capture-sim
 flat-timing and ir-maps. A failing check does not stop the others, and
 make's status reports it. In the release run the layouts took about two and a half hours
 on 15 cores and the checks about fifty minutes.
-`make handoff` then writes the views of both levels into build/handoff/
-with a manifest and reads each back. Stages can be run alone, from
+With release 1.1, `make signoff` also runs the ECO stages and
+`signoff run --record` on signoff/hsr_top_visible_count.toml beside release
+1.0's own checks, and then `make eco-own-checks`; that has not yet run end
+to end. `make handoff` then writes the views of both levels into
+build/handoff/ with a manifest and reads each back. Stages can be run alone, from
 `make tile-synth` to `make tile-gds` (and `make tile-eco`) and `make
 top-views` to `make top-gds` (through `make top-eco`, the ECO stages 10_eco
 and 11_vt); each reruns when the content of its inputs changes.
