@@ -315,20 +315,56 @@ foreach inst [lrange $added_cells $first_counter_cell end] {
 puts "ECO [llength $added_cells] cells added before placement and repair"
 
 # INITIAL PLACES
-# The count flops stand in a block beside the dispatch port registers, west of them, so that
-# disp_ready and the port-register clock leaves stay short. Every other new cell then moves, a
+# The count flops stand in a block west of the dispatch port registers, so that disp_ready and
+# the port-register clock leaves stay short. Every other new cell then moves, a
 # number of rounds, to the mean place of the other pins on its nets, with released cells and
 # ports held where they are. A counter cell looks only at the counter's side of its nets and a
 # register port cell only at its own side, so that the long nets between the two run between
 # two compact groups. Nets with many pins (clock, scan, reset, selects) are left out.
 set counter_flops [lrange $new_core_flops 8 end]
-set anchor_x [expr {$count_x - 12.0}]
+
+# The block goes where fill and decap leave the most room within 40 um west of the dispatch
+# register, so that the room it takes does not close in on released flops: placed 12 um west of
+# it, in the resolver's densest rows, the count flops took all the fill around
+# u_resolver/record_tag[48]$_DFF_P_, whose scan input the route then could not reach (DRT-1231).
+set window_x 16.0
+set window_y 8.0
+set fill_area {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} continue
+  lassign [location $inst] x y
+  if {$x < $count_x - 40.0 - $window_x || $x > $count_x || abs($y - $count_y) > 10.0 + $window_y} continue
+  set key "[expr {int(floor($x))}],[expr {int(floor($y))}]"
+  dict incr fill_area $key [expr {[[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
+}
+set best_room -1
+for {set dx 8.0} {$dx <= 40.0} {set dx [expr {$dx + 2.0}]} {
+  for {set dy -10.0} {$dy <= 10.0} {set dy [expr {$dy + 1.08}]} {
+    set cx [expr {$count_x - $dx}]
+    set cy [expr {$count_y + $dy}]
+    set room 0
+    for {set gx [expr {int(floor($cx - $window_x / 2))}]} {$gx < $cx + $window_x / 2} {incr gx} {
+      for {set gy [expr {int(floor($cy - $window_y / 2))}]} {$gy < $cy + $window_y / 2} {incr gy} {
+        if {[dict exists $fill_area "$gx,$gy"]} {
+          incr room [dict get $fill_area "$gx,$gy"]
+        }
+      }
+    }
+    if {$room > $best_room} {
+      set best_room $room
+      set anchor_x $cx
+      set anchor_y $cy
+    }
+  }
+}
+puts [format "ECO count flops at %.1f %.1f um, %.1f um2 of fill and decap within %.0f x %.0f um" \
+  $anchor_x $anchor_y [expr {double($best_room) / $dbu / $dbu}] $window_x $window_y]
 set index 0
 foreach flop $counter_flops {
   set column [expr {$index / 8}]
   set row [expr {$index % 8}]
   $flop setLocation [expr {round(($anchor_x + 2.0 * ($column - 2)) * $dbu)}] \
-    [expr {round(($count_y + 0.54 * ($row - 4)) * $dbu)}]
+    [expr {round(($anchor_y + 0.54 * ($row - 4)) * $dbu)}]
   $flop setPlacementStatus PLACED
   incr index
 }

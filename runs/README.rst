@@ -309,12 +309,12 @@ fakeram7_256x34 model, so they are estimates.
      - 0 router violations, DRC clean
      - tile 6,591, top 4,288
      - Release run: make signoff from an empty build folder (hsr_release_run.rst)
-   * - top, release 1.1 ECO (12_count on release 1.0's routed top), six runs
-     - placed with hold repaired; detailed route stopped on DRT-1231 in its third iteration
+   * - top, release 1.1 ECO (12_count on release 1.0's routed top), seven runs
+     - placed with hold repaired; six detailed routes stopped on DRT-1231 in their third iteration, the seventh was still routing
      - +10.7 (before the route, new nets without wires)
      - 0
      - +3.9
      - not read
-     - 1,192 router violations after the second iteration
+     - 840 router violations after the fourth iteration (run 7)
      - not kept
      - Release 1.1: visible pixel-view count by ECO (hsr_top_visible_count_eco.rst)

@@ -100,7 +100,7 @@ What failed on the way
   nets are kept now, and those only where the ECO left their pins as they
   were.
 - The detailed route stopped with DRT-1231 in its third iteration, 20 to 25
-  minutes in, on each of six runs:
+  minutes in, on each of six runs, and the seventh went past it:
 
   ===  ============================================================  =============================================
   run  pin without an access point                                   change for the next run
@@ -110,8 +110,15 @@ What failed on the way
   3    ``u_resolver/record_tag[48]$_DFF_P_/SI``                       splices 12 um clear of new cells
   4    ``u_resolver/u_pixel_fifo/g_entry[4].word[21]$_DFF_P_/D``      untouched nets lose their guides
   5    ``u_resolver/u_pixel_fifo/g_entry[4].word[21]$_DFF_P_/D``      every net of that cell routed again
-  6    ``u_resolver/record_tag[48]$_DFF_P_/SI``                       none yet
+  6    ``u_resolver/record_tag[48]$_DFF_P_/SI``                       count flops where the fill leaves most room
   ===  ============================================================  =============================================
+
+  Run 7 puts the count flops where fill and decap leave the most room within
+  40 um west of the dispatch register, at (173.8, 55.3) um with 71.0 um2 of
+  fill and decap in a 16 x 8 um window, 30 um west of where runs 2 to 6 put
+  them. It did not stop: its iterations read 3,957, 1,097, 993 and 840
+  violations, and it was still in its fifth iteration when the work was
+  committed, so whether it ends clean is not known.
 
   The first pin was the scan input after which chain 34's new flops were
   spliced, next to the count flops. The second is on ``read_data[69]``, a
@@ -125,17 +132,16 @@ What failed on the way
   (192.1, 52.7 um) has new cells on three sides: ``count[24]`` and
   ``count[25]`` in the row below, two counter gates in the row above and
   one in its own row, where the fill around it was all taken.
-  ``g_entry[4].word[21]`` (168.4, 52.7 um) has no new cell within 0.6 um
-  and its fill is in place. So crowding may explain the first pin but not
-  the second, and the cause is not known. Not yet tried: the count flops
-  placed where the fill leaves room without taking all of it around a
-  released flop; all nets with a pin beside a new cell routed again, within
-  the goal of 1,144 rerouted nets.
+  ``g_entry[4].word[21]`` (168.4, 52.7 um) had no new cell within 0.6 um
+  and its fill in place. Crowding may explain the first pin; the second is
+  not explained. Run 7's block is placed by free room, and it got past the
+  third iteration, but one run does not show the cause.
 
 Not run
 -------
 
-- The ECO's detailed route to the end. With it, 13_repair, the GDS, ``signoff run`` on
+- The ECO's detailed route to the end (run 7 was still routing). With it,
+  13_repair, the GDS, ``signoff run`` on
   signoff/hsr_top_visible_count.toml, the own checks on the ECO top
   (``make eco-own-checks``) and release 1.1's hand-off have not run, so
   there are no figures for release 1.1's layout: no slack, IR, power or

@@ -161,7 +161,7 @@ did, with the same stage stamps:
 - `make signoff` runs the ECO and its sign-off beside release 1.0's own
   checks, then the ECO's own checks.
 
-Done so far (commit `46e2225`): the specification, the patches, the bench
+Done so far (up to commit `46e2225`): the specification, the patches, the bench
 (a count run, and exact checks of every read of 0x04), `signoff run --only
 lock,design,bench,mutants,coverage` PASS on the patched copy (30 of 30
 mutants, 100% of lines and branches) and in CI, and the ECO's own-check and
@@ -169,8 +169,10 @@ hand-off targets, tried with release 1.0's top in place of the ECO's. Before
 its route the ECO keeps release 1.0's worst setup (+10.7 ps) and hold
 (+3.9 ps) with the new paths' hold repaired. Open: the ECO's detailed route
 stopped on six runs with DRT-1231 (a released pin beside the change left
-without an access point; runs/hsr_top_visible_count_eco.rst), so release
-1.1 has no layout, no sign-off run and no own-check results, no clean
+without an access point), and a seventh, with the count flops placed where
+the fill leaves most room, went past that point but had not finished when
+this was written (runs/hsr_top_visible_count_eco.rst). So release 1.1 has
+no layout, no sign-off run and no own-check results, no clean
 `make signoff` with the ECO has run, and `v1.1` is not tagged.
 
 ## Tools and test
