@@ -310,11 +310,11 @@ fakeram7_256x34 model, so they are estimates.
      - tile 6,591, top 4,288
      - Release run: make signoff from an empty build folder (hsr_release_run.rst)
    * - top, release 1.1 ECO (12_count on release 1.0's routed top), seven runs
-     - placed with hold repaired; six detailed routes stopped on DRT-1231 in their third iteration, the seventh was still routing
+     - placed with hold repaired; six detailed routes stopped on DRT-1231 in their third iteration, the seventh was stopped at 745 violations
      - +10.7 (before the route, new nets without wires)
      - 0
      - +3.9
      - not read
-     - 840 router violations after the fourth iteration (run 7)
+     - 745 router violations after the seventh iteration (run 7)
      - not kept
      - Release 1.1: visible pixel-view count by ECO (hsr_top_visible_count_eco.rst)

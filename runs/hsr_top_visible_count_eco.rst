@@ -116,9 +116,12 @@ What failed on the way
   Run 7 puts the count flops where fill and decap leave the most room within
   40 um west of the dispatch register, at (173.8, 55.3) um with 71.0 um2 of
   fill and decap in a 16 x 8 um window, 30 um west of where runs 2 to 6 put
-  them. It did not stop: its iterations read 3,957, 1,097, 993 and 840
-  violations, and it was still in its fifth iteration when the work was
-  committed, so whether it ends clean is not known.
+  them. It did not stop: its iterations read 3,957, 1,097, 993, 840,
+  777, 748 and 745 violations, and it was stopped in its eighth, since it
+  had nearly ceased to converge. The untouched nets had no guides in runs
+  4 to 7 (see run 4's change), so the router could move only the new and
+  changed nets around the kept wires; that may be why the count settles,
+  but it was not shown.
 
   The first pin was the scan input after which chain 34's new flops were
   spliced, next to the count flops. The second is on ``read_data[69]``, a
@@ -140,8 +143,8 @@ What failed on the way
 Not run
 -------
 
-- The ECO's detailed route to the end (run 7 was still routing). With it,
-  13_repair, the GDS, ``signoff run`` on
+- The ECO's detailed route to the end (run 7 was stopped at 745
+  violations). With it, 13_repair, the GDS, ``signoff run`` on
   signoff/hsr_top_visible_count.toml, the own checks on the ECO top
   (``make eco-own-checks``) and release 1.1's hand-off have not run, so
   there are no figures for release 1.1's layout: no slack, IR, power or

@@ -170,8 +170,8 @@ its route the ECO keeps release 1.0's worst setup (+10.7 ps) and hold
 (+3.9 ps) with the new paths' hold repaired. Open: the ECO's detailed route
 stopped on six runs with DRT-1231 (a released pin beside the change left
 without an access point), and a seventh, with the count flops placed where
-the fill leaves most room, went past that point but had not finished when
-this was written (runs/hsr_top_visible_count_eco.rst). So release 1.1 has
+the fill leaves most room, went past that point but settled near 745
+violations and was stopped (runs/hsr_top_visible_count_eco.rst). So release 1.1 has
 no layout, no sign-off run and no own-check results, no clean
 `make signoff` with the ECO has run, and `v1.1` is not tagged.
 
