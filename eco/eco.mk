@@ -69,15 +69,23 @@ ECO_TOP := $(ECO_BUILD)/hsr_top
 .PHONY: eco-top
 eco-top: $(ECO_TOP)/13_repair.gds
 
-# Hold margin in ps before the route, the release's own (TOP_HOLD_MARGIN)
+# Hold margin in ps before the route, the release's own (TOP_HOLD_MARGIN). The route settings
+# (eco/procs.tcl, route_changed): ECO_KEEP_GUIDES=1 keeps the guides of untouched nets, so that
+# the router may move their wires where the new ones need room. In 13_repair, with the guides
+# cleared (ECO_KEEP_GUIDES=0), the first iteration read 10 violations where 946 with them kept,
+# but the stage then found nets left unrouted, so both stages keep them. The signal nets of
+# released cells up to ECO_NEIGHBOR_UM beside a new cell in its row are routed again too, up to
+# ECO_REROUTE_CAP nets in all (0: none; tried in the run record).
+ECO_ROUTE_ENV := ECO_KEEP_GUIDES=1 ECO_NEIGHBOR_UM=0 ECO_REROUTE_CAP=1000
+ECO_REPAIR_ROUTE_ENV := ECO_KEEP_GUIDES=1 ECO_NEIGHBOR_UM=0 ECO_REROUTE_CAP=1000
 $(ECO_STAMPS)/12_count: $(TOP_BUILD)/$(TOP_FINAL).odb $(TOP_BUILD)/$(TOP_FINAL).spef $(ECO_BUILD)/count/1_synth.v \
                         eco/visible_count.tcl eco/procs.tcl $(TOP_LATE_INPUTS)
-	$(call stamp,ECO_PLACED_HOLD_MARGIN=$(TOP_HOLD_MARGIN))
+	$(call stamp,ECO_PLACED_HOLD_MARGIN=$(TOP_HOLD_MARGIN) $(ECO_ROUTE_ENV))
 
 $(ECO_TOP)/12_count.odb $(ECO_TOP)/12_count.def $(ECO_TOP)/12_count.v $(ECO_TOP)/12_count.spef &: $(ECO_STAMPS)/12_count
 	mkdir -p $(ECO_TOP)/logs
 	ECO_START=$(TOP_FINAL).odb ECO_SPEF=$(abspath $(TOP_BUILD)/$(TOP_FINAL).spef) ECO_OUT=$(abspath $(ECO_TOP)) \
-	  ECO_COUNTER=$(abspath $(ECO_BUILD)/count/1_synth.v) ECO_PLACED_HOLD_MARGIN=$(TOP_HOLD_MARGIN) $(TOP_LATE_ENV) \
+	  ECO_COUNTER=$(abspath $(ECO_BUILD)/count/1_synth.v) ECO_PLACED_HOLD_MARGIN=$(TOP_HOLD_MARGIN) $(ECO_ROUTE_ENV) $(TOP_LATE_ENV) \
 	  openroad -no_splash -exit -threads $(TOP_ECO_CORES) -log $(ECO_TOP)/logs/12_count.log eco/visible_count.tcl
 
 # Own checks and hand-off of release 1.1
@@ -89,11 +97,11 @@ $(ECO_TOP)/12_count.odb $(ECO_TOP)/12_count.def $(ECO_TOP)/12_count.v $(ECO_TOP)
 ECO_FINAL := 13_repair
 $(ECO_STAMPS)/13_repair: $(ECO_TOP)/12_count.odb $(ECO_TOP)/12_count.spef eco/visible_count_repair.tcl eco/procs.tcl \
                          $(TOP_LATE_INPUTS)
-	$(call stamp,ECO_SETUP_MARGIN=$(TOP_SWAP_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN))
+	$(call stamp,ECO_SETUP_MARGIN=$(TOP_SWAP_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) $(ECO_REPAIR_ROUTE_ENV))
 
 $(ECO_TOP)/13_repair.odb $(ECO_TOP)/13_repair.def $(ECO_TOP)/13_repair.v $(ECO_TOP)/13_repair.spef &: $(ECO_STAMPS)/13_repair
 	ECO_OUT=$(abspath $(ECO_TOP)) ECO_SETUP_MARGIN=$(TOP_SWAP_SETUP_MARGIN) \
-	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) $(TOP_LATE_ENV) \
+	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) $(ECO_REPAIR_ROUTE_ENV) $(TOP_LATE_ENV) \
 	  openroad -no_splash -exit -threads $(TOP_ECO_CORES) -log $(ECO_TOP)/logs/13_repair.log eco/visible_count_repair.tcl
 
 # The planes have no layout of their own in the kit, as in release 1.0's stream.

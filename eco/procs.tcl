@@ -44,6 +44,11 @@ proc pin_net {inst pin} {
 
 proc find_net {name} {
   set net [$::block findNet $name]
+  foreach candidate [list [flat_name $name] [flat_name $name]_net] {
+    if {$net eq "NULL"} {
+      set net [$::block findNet $candidate]
+    }
+  }
   if {$net eq "NULL"} {
     error "no net $name"
   }
@@ -64,18 +69,40 @@ proc location {inst} {
   return [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
 }
 
-# Released cells whose nets are all routed again
+# Released cells whose nets are all routed again, and those of them whose surroundings are too
 set opened_cells {}
+set cleared_cells {}
 
 # NEW CELLS
 # add_cell creates a cell and connects each pin to a net object or to a net of that name, which
 # is created when missing. New cells start at the place given, in um, and are legalized later.
 set added_cells {}
 
+# New cells and nets stand at the top of the released hierarchy. '/', '[' and ']' in their
+# names are escaped, as in the released names that are not paths (the clock tree builder's), so
+# that the SPEF reader takes each name whole: read as a path, it led into a module that does not
+# hold the object, and every new net lost its parasitics (STA-1648, STA-1650 and STA-1652 in
+# 13_repair); and sign-off found 49 nets open at the new inverters named with bare brackets.
+proc flat_name {name} {
+  return [string map [list "\\/" "\\/" "\\\[" "\\\[" "\\\]" "\\\]" \
+    "/" "\\/" "\[" "\\\[" "\]" "\\\]"] $name]
+}
+
+# A new net never takes the name of a cell, nor a new cell that of a net: the flat netlist
+# gives both one name space (Yosys stopped on u_regs/eco_access, a cell and its output net).
 proc net_named {name} {
   set net [$::block findNet $name]
+  foreach candidate [list [flat_name $name] [flat_name $name]_net] {
+    if {$net eq "NULL"} {
+      set net [$::block findNet $candidate]
+    }
+  }
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create $::block $name]
+    set flat [flat_name $name]
+    if {[$::block findInst $flat] ne "NULL"} {
+      append flat _net
+    }
+    set net [odb::dbNet_create $::block $flat]
   }
   return $net
 }
@@ -85,7 +112,11 @@ proc add_cell {master name pins {x ""} {y ""}} {
   if {$cell_master eq "NULL"} {
     error "no master $master"
   }
-  set inst [odb::dbInst_create $::block $cell_master $name]
+  set flat [flat_name $name]
+  if {[$::block findNet $flat] ne "NULL"} {
+    append flat _cell
+  }
+  set inst [odb::dbInst_create $::block $cell_master $flat]
   if {$inst eq "NULL"} {
     error "cannot create $name"
   }
@@ -235,20 +266,96 @@ proc route_changed {stage} {
         lappend rerouted [$net getName]
       }
     }
+    # For a cell in ::cleared_cells, so are the signal nets whose pins span the cell, half a
+    # micron round it: their kept wires may cross the pin's access point, which the router cannot
+    # then take again.
+    if {$inst ni $::cleared_cells} continue
+    set box [$inst getBBox]
+    set margin [expr {$::dbu / 2}]
+    foreach net [$::block getNets] {
+      if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+      set span [$net getTermBBox]
+      if {[$span xMax] < [$box xMin] - $margin || [$span xMin] > [$box xMax] + $margin ||
+          [$span yMax] < [$box yMin] - $margin || [$span yMin] > [$box yMax] + $margin} continue
+      odb::dbWire_destroy [$net getWire]
+      if {[$net getName] ni $rerouted} {
+        lappend rerouted [$net getName]
+      }
+    }
+  }
+
+  # Released cells beside a new cell (ECO_NEIGHBOR_UM apart in the same row, or less) have their
+  # signal nets routed again as well, nearest first, up to ECO_REROUTE_CAP nets in all. Their
+  # released wires and pin vias were drawn for a fill cell beside them, not for the new cell's
+  # pins.
+  set reach [expr {round($::env(ECO_NEIGHBOR_UM) * $::dbu)}]
+  set cap $::env(ECO_REROUTE_CAP)
+  if {$reach > 0} {
+    set routing {}
+    foreach name $rerouted {
+      dict set routing $name 1
+    }
+    set grid_size [expr {5 * $::dbu}]
+    set grid {}
+    set new_cells {}
+    foreach inst [$::block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} continue
+      if {![dict exists $::before_cells [$inst getName]]} {
+        lappend new_cells $inst
+        continue
+      }
+      set box [$inst getBBox]
+      for {set gx [expr {[$box xMin] / $grid_size}]} {$gx <= [$box xMax] / $grid_size} {incr gx} {
+        dict lappend grid $gx,[expr {[$box yMin] / $grid_size}] $inst
+      }
+    }
+    set candidates {}
+    foreach inst $new_cells {
+      set box [$inst getBBox]
+      set x0 [expr {[$box xMin] - $reach}]
+      set x1 [expr {[$box xMax] + $reach}]
+      for {set gx [expr {$x0 / $grid_size}]} {$gx <= $x1 / $grid_size} {incr gx} {
+        set key $gx,[expr {[$box yMin] / $grid_size}]
+        if {![dict exists $grid $key]} continue
+        foreach other [dict get $grid $key] {
+          set obox [$other getBBox]
+          if {[$obox yMin] != [$box yMin] || [$obox xMax] < $x0 || [$obox xMin] > $x1} continue
+          set gap [expr {max([$obox xMin] - [$box xMax], [$box xMin] - [$obox xMax], 0)}]
+          lappend candidates [list $gap $other]
+        }
+      }
+    }
+    set neighbors 0
+    foreach candidate [lsort -integer -index 0 $candidates] {
+      foreach iterm [[lindex $candidate 1] getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+        if {[dict exists $routing [$net getName]] || [llength $rerouted] >= $cap} continue
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        lappend rerouted [$net getName]
+        dict set routing [$net getName] 1
+        incr neighbors
+      }
+    }
+    puts "ECO $neighbors nets of released cells beside new cells routed again too"
   }
   puts "ECO [llength $rerouted] nets to route"
 
-  # Every other net keeps its wires and loses its guides, so that the detailed route takes it as
-  # routed and leaves it alone. With the guides kept, the route worked over untouched nets too and
-  # stopped on the pin of one that it could no longer reach (DRT-1231 on
-  # u_resolver/u_pixel_fifo/g_entry[4].word[21]$_DFF_P_/D).
-  set routing {}
-  foreach name $rerouted {
-    dict set routing $name 1
-  }
-  foreach net [$::block getNets] {
-    if {![$net isSpecial] && ![dict exists $routing [$net getName]]} {
-      $net clearGuides
+  # With ECO_KEEP_GUIDES at 0, every other net keeps its wires and loses its guides, so that the
+  # detailed route cannot rip it up. At 1 every net keeps its guides: the router may then move a
+  # kept wire where a new one needs its room.
+  if {!$::env(ECO_KEEP_GUIDES)} {
+    set routing {}
+    foreach name $rerouted {
+      dict set routing $name 1
+    }
+    foreach net [$::block getNets] {
+      if {![$net isSpecial] && ![dict exists $routing [$net getName]]} {
+        $net clearGuides
+      }
     }
   }
 
@@ -265,6 +372,25 @@ proc route_changed {stage} {
     lappend edge_blockages [odb::dbObstruction_create $::block $m2 \
       [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $edge_band}]]
   }
+  # Kept clock wires lose their non-default rule while the route runs. The router reads a kept
+  # wire's tapered pin via against the rule's double spacing and reports it (M1 spacing to the
+  # VDD and VSS rails on 164 released clock vias, which no iteration can mend without routing
+  # those clock nets again); the rule widens nothing on these layers, and the deck's own spacing
+  # holds. Nets that are routed again keep their rule.
+  set routed_now {}
+  foreach name $rerouted {
+    dict set routed_now $name 1
+  }
+  set ndr_cleared {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [dict exists $routed_now [$net getName]]} continue
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+      lappend ndr_cleared [list $net $rule]
+      $net setNonDefaultRule NULL
+    }
+  }
+  puts "ECO [llength $ndr_cleared] kept nets without their non-default rule during the route"
   write_db $::out/${stage}_placed.odb
   if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "placed"} {
     exit
@@ -279,6 +405,9 @@ proc route_changed {stage} {
   }
   foreach blockage $edge_blockages {
     odb::dbObstruction_destroy $blockage
+  }
+  foreach cleared $ndr_cleared {
+    [lindex $cleared 0] setNonDefaultRule [lindex $cleared 1]
   }
   check_antennas -report_file $reports/${stage}_antennas.rpt
   if {![design_is_routed]} {

@@ -150,8 +150,12 @@ add_cell AND3x1_ASAP7_75t_R u_regs/eco_read_count [list A u_regs/eco_address_hig
   C u_regs/eco_access Y u_regs/eco_read_count] $regs_x $regs_y
 add_cell NAND3x1_ASAP7_75t_R u_regs/eco_read_count_n [list A u_regs/eco_address_high B u_regs/eco_address_low \
   C u_regs/eco_access Y u_regs/eco_read_count_n] $regs_x $regs_y
-# load = access & hold_write & address 0x04
+# load = access & hold_write & address 0x04. The load crosses to the counter, about 60 um, on a
+# path that the crossing's one-period bound times from hold_address: driven by the NOR2x1 itself
+# it had 414 ps of slew and missed setup by 144 ps at SS, so a BUFx4 drives the long wire.
 add_cell NOR2x1_ASAP7_75t_R u_regs/eco_count_load [list A u_regs/eco_read_count_n B $hold_write_n \
+  Y u_regs/eco_count_load_near] $regs_x $regs_y
+add_cell BUFx4_ASAP7_75t_R u_regs/eco_count_load_buffer [list A u_regs/eco_count_load_near \
   Y u_regs/count_load] $regs_x $regs_y
 add_cell INVx1_ASAP7_75t_R u_regs/eco_complete_n [list A $complete Y u_regs/eco_complete_n] $regs_x $regs_y
 
@@ -183,7 +187,7 @@ foreach bit {24 25 26 27 28 29 30 31} {
     Y u_regs/eco_hold_data_keep_$bit] $x $y
   add_cell AO21x1_ASAP7_75t_R u_regs/eco_hold_data_next_$bit [list A1 port_buffer_${index}_out A2 $start \
     B u_regs/eco_hold_data_keep_$bit Y u_regs/eco_hold_data_d_$bit] $x $y
-  add_cell INVx1_ASAP7_75t_R u_regs/eco_hold_data_$bit [list A u_regs/eco_hold_data_n_$bit Y "count_value\[$bit\]"] $x $y
+  add_cell INVx3_ASAP7_75t_R u_regs/eco_hold_data_$bit [list A u_regs/eco_hold_data_n_$bit Y "count_value\[$bit\]"] $x $y
   lappend new_register_flops $hold
 
   # core_read_data: the count's top byte on a read of 0x04, zero on other reads
@@ -235,10 +239,12 @@ dict for {name tie} $tie_nets {
 }
 puts "ECO removed ties: $removed_cells"
 
-# hold_data[23:0] to the counter's load value
+# hold_data[23:0] to the counter's load value. The load value crosses from u_regs to the
+# counter, about 60 um: an INVx1 there gave 400 to 525 ps of slew on the routed ECO, against the
+# limit of 320 ps, so the drivers are INVx3.
 for {set bit 0} {$bit < 24} {incr bit} {
   lassign [location [dict get $hold_data $bit]] x y
-  add_cell INVx1_ASAP7_75t_R u_regs/eco_hold_data_$bit [list A [pin_net [dict get $hold_data $bit] QN] \
+  add_cell INVx3_ASAP7_75t_R u_regs/eco_hold_data_$bit [list A [pin_net [dict get $hold_data $bit] QN] \
     Y "count_value\[$bit\]"] $x $y
 }
 
@@ -266,7 +272,7 @@ set port_nets [dict create clk "" rst "" load u_regs/count_load disp_ready u_vis
 dict set port_nets disp_valid [inverted_output $disp_valid disp_valid]
 for {set bit 0} {$bit < 32} {incr bit} {
   dict set port_nets "load_value\[$bit\]" "count_value\[$bit\]"
-  dict set port_nets "count\[$bit\]" "visible_count\[$bit\]"
+  dict set port_nets "count\[$bit\]" "u_visible_count/count_out\[$bit\]"
 }
 # Only the entry bits that the counter reads get an inverter.
 set handle [open $::env(ECO_COUNTER)]
@@ -305,6 +311,14 @@ puts "ECO counter reset from [$reset_net getName]"
 
 set first_counter_cell [llength $added_cells]
 read_counter $::env(ECO_COUNTER) $port_nets
+
+# The count crosses back to the register read mux in u_regs, about 60 um: the counter's own
+# output gates gave 420 to 480 ps of slew there on the routed ECO, against the limit of 320 ps,
+# so a BUFx4 beside the counter drives each bit.
+for {set bit 0} {$bit < 32} {incr bit} {
+  add_cell BUFx4_ASAP7_75t_R u_visible_count/eco_count_out_$bit \
+    [list A "u_visible_count/count_out\[$bit\]" Y "visible_count\[$bit\]"]
+}
 foreach inst [lrange $added_cells $first_counter_cell end] {
   $inst setLocation [expr {round($count_x * $dbu)}] [expr {round($count_y * $dbu)}]
   $inst setPlacementStatus PLACED
@@ -369,7 +383,7 @@ foreach flop $counter_flops {
   incr index
 }
 proc side {inst} {
-  return [expr {[string match u_visible_count/* [$inst getName]] ? "counter" : "register"}]
+  return [expr {[string match u_visible_count/* [plain [$inst getName]]] ? "counter" : "register"}]
 }
 set added_set {}
 set moving {}
@@ -394,7 +408,7 @@ for {set round 0} {$round < 40} {incr round} {
         set other_inst [$other getInst]
         if {$other_inst eq $inst} continue
         if {[dict exists $added_set $other_inst] && [side $other_inst] ne $own_side} continue
-        if {$own_side eq "counter" && [string match u_regs/* [$other_inst getName]]} continue
+        if {$own_side eq "counter" && [string match u_regs/* [plain [$other_inst getName]]]} continue
         lassign [location $other_inst] x y
         set sum_x [expr {$sum_x + $x}]
         set sum_y [expr {$sum_y + $y}]
@@ -602,13 +616,15 @@ global_connect
 
 # ROUTE AND OUTPUTS
 # Released cells with a pin that an earlier route of this ECO stopped on for want of an access
-# point (DRT-1231) have every net of theirs routed again too, which frees the wires around it.
-foreach name [list {u_resolver/u_pixel_fifo/g_entry\[4\].word\[21\]$_DFF_P_}] {
+# point (DRT-1231) have every net of theirs, and every signal net whose pins span them, routed
+# again too, which frees the wires around the pin.
+foreach name [list {u_resolver/u_pixel_fifo/g_entry\[4\].word\[21\]$_DFF_P_} {u_resolver/record_tag\[48\]$_DFF_P_}] {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     error "no cell $name"
   }
   lappend opened_cells $inst
+  lappend cleared_cells $inst
 }
 set rerouted [route_changed 12_count]
 fill_and_write 12_count $rerouted

@@ -9,6 +9,8 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 take_snapshot
+# Cells that the repair below adds are routed in by the incremental global route.
+start_incremental_route
 
 # EXTRACTED TIMING
 set ::clock_tree_built 1
@@ -25,9 +27,10 @@ report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format
 # What the ECO made may change; every released cell and net stays as it is.
 set new_cells {}
 set handle [open $out/12_count_new.txt]
+# Names are read as written: a list reading would take the escapes out of them.
 foreach line [split [read $handle] \n] {
-  if {[lindex $line 0] eq "cell"} {
-    dict set new_cells [lindex $line 1] 1
+  if {[regexp {^cell (.+)$} $line -> name]} {
+    dict set new_cells $name 1
   }
 }
 close $handle
@@ -85,8 +88,8 @@ start_incremental_route
 set touched {}
 set handle [open $out/reports/12_count_changes.txt]
 foreach line [split [read $handle] \n] {
-  if {[lindex $line 0] eq "REROUTED"} {
-    dict set touched [lindex $line 1] 1
+  if {[regexp {^REROUTED (.+)$} $line -> name]} {
+    dict set touched $name 1
   }
 }
 close $handle
@@ -94,6 +97,36 @@ foreach net [$block getNets] {
   if {![$net isSpecial] && ![dict exists $touched [$net getName]]} {
     $net setDoNotTouch 1
   }
+}
+# Slew on the new nets, now extracted: the pre-route stage saw no wire on them. On the routed
+# ECO of the run recorded, u_regs/eco_read_count (an AND3x1 into all 32 bits of the read mux,
+# across u_regs) gave 362 ps of slew against the limit of 320 ps. A BUFx4 at the loads' centre
+# takes them over. (repair_design, with every cell kept from resizing, stopped with RSZ-3006 on
+# that net.)
+set select_net [find_net u_regs/eco_read_count]
+set driver_pin [driver $select_net]
+set loads {}
+set sum_x 0.0
+set sum_y 0.0
+foreach iterm [$select_net getITerms] {
+  if {$iterm eq $driver_pin} continue
+  lappend loads $iterm
+  lassign [location [$iterm getInst]] x y
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
+}
+set count [llength $loads]
+set buffer [add_cell BUFx4_ASAP7_75t_R u_regs/eco_read_count_buffer \
+  [list A $select_net Y u_regs/eco_read_count_buffered] [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+set buffered_net [find_net u_regs/eco_read_count_buffered]
+foreach iterm $loads {
+  $iterm disconnect
+  $iterm connect $buffered_net
+}
+puts "ECO [$buffer getName] drives the $count loads of [$select_net getName]"
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/12_count.spef
 }
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 if {$hold_before < $::env(ECO_HOLD_MARGIN)} {
@@ -106,7 +139,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before_cells $name] && ![dict exists $new_cells $name]
       && [lindex [dict get $before_cells $name] 1] ne [[$inst getMaster] getName]} {
-    error "hold repair resized the released cell $name"
+    error "repair resized the released cell $name"
   }
 }
 puts "ECO timing after repair"
@@ -123,8 +156,21 @@ foreach inst [$block getInsts] {
 puts "ECO repair added [llength $repaired] cells"
 index_fill
 if {[llength $repaired]} {
+  # Cells swapped to another threshold keep their place and routed pins: locked here, since the
+  # legalizer moves only what it finds unlocked and a swapped cell's master changed.
+  set swapped_cells {}
+  foreach item $resized_by_swap {
+    set inst [$block findInst [lindex [split $item " "] 0]]
+    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend swapped_cells $inst
+    }
+  }
   make_room $repaired
   legalize
+  foreach inst $swapped_cells {
+    $inst setPlacementStatus PLACED
+  }
 }
 tie_supply_pins
 global_connect
