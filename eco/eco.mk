@@ -121,3 +121,9 @@ eco-signoff: $(ECO_TOP)/$(ECO_FINAL).gds $(ECO_BUILD)/hsr_top/1_synth.v eco-sour
 
 eco-release:
 	$(MAKE) $(addprefix -o ,$(RELEASE_FILES)) eco-signoff
+
+# Picture of the ECO top, drawn as release 1.0's (flow/hsr_top/image.tcl), for runs/
+.PHONY: eco-image
+eco-image: $(ECO_TOP)/$(ECO_FINAL).odb
+	QT_QPA_PLATFORM=offscreen IMAGE_STAGE=$(ECO_FINAL) $(TOP_LATE_ENV) TOP_BUILD=$(abspath $(ECO_TOP)) \
+	  openroad -no_splash -exit -threads 2 -log $(ECO_TOP)/logs/$(ECO_FINAL)_image.log $(TOP_FLOW)/image.tcl

@@ -45,9 +45,10 @@ proc cell_class {inst} {
 }
 set classes {}
 
-# The database escapes brackets that are not bus indices, and the netlist does not.
+# The database escapes brackets that are not bus indices, and the netlist does not; so too a '/'
+# that is not a path (the names of the cells that release 1.1's ECO adds at the top).
 proc plain_name {name} {
-  return [string map {\\\[ \[ \\\] \]} $name]
+  return [string map {\\\[ \[ \\\] \] \\/ /} $name]
 }
 
 proc pin_net {inst pin} {
