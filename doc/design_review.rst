@@ -423,8 +423,14 @@ made, with only the requirements, the plan and release 1.0's documents and
 RTL to hand. Its five findings were all rated serious, and the plan took each
 fix. The bench's count run, which covers E3 and E4, passes with the patched
 RTL, and so do the mutants and coverage of the ECO's configuration. The
-ECO's layout has not been signed off yet, so the sign-off and own-check runs
-named for E1, E2 and E5 have not run.
+ECO's layout, built from release 1.0's build folder, was taken through
+sign-off and the own checks (runs/hsr_top_visible_count_eco.rst): for E1,
+equivalence, clocks and slack in every mode, and the scan shift
+simulation, pass; for E2, slack at SS (``disp_ready`` to the count +13.0
+ps in the flow's timing), hold at FF and the clocks check pass; for E5,
+frozen passes and cells added (720) and moved (0) are within their goals,
+but nets rerouted (1,365) is over its goal of 1,144, so the ECO is not
+signed off.
 
 .. list-table::
    :header-rows: 1

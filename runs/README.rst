@@ -318,3 +318,12 @@ fakeram7_256x34 model, so they are estimates.
      - 745 router violations after the seventh iteration (run 7)
      - not kept
      - Release 1.1: visible pixel-view count by ECO (hsr_top_visible_count_eco.rst)
+   * - top, release 1.1 ECO, run 19 with 13_repair (commit ``b63ecaf``, on release 1.0's build folder)
+     - GDS; sign-off FAIL on one check (goal nets_rerouted 1,365, at most 1,144), 29 checks pass; own checks pass
+     - +7.1
+     - 0
+     - +3.9
+     - not read
+     - 0 router violations, DRC clean
+     - 4,374
+     - Release 1.1: visible pixel-view count by ECO (hsr_top_visible_count_eco.rst)

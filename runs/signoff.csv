@@ -26,3 +26,17 @@ hsr_top,setup_slack_ns,0.010681
 hsr_top,synth_cells,19573
 hsr_top,timed_endpoints,34543
 hsr_top,wire_length_um,463648
+hsr_top_visible_count,bench_pixel_views_per_kcycle,1976
+hsr_top_visible_count,cell_area_um2,4374.2
+hsr_top_visible_count,core_area_um2,118810
+hsr_top_visible_count,die_area_um2,120505
+hsr_top_visible_count,excepted_endpoints,2175
+hsr_top_visible_count,exceptions,17
+hsr_top_visible_count,hold_slack_ns,0.003914
+hsr_top_visible_count,max_delays_ns,3.3889
+hsr_top_visible_count,period_ns,0.8889
+hsr_top_visible_count,power_mw,175.417
+hsr_top_visible_count,setup_slack_ns,0.007134
+hsr_top_visible_count,synth_cells,20145
+hsr_top_visible_count,timed_endpoints,34959
+hsr_top_visible_count,wire_length_um,478173

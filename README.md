@@ -26,12 +26,12 @@ Release 1.1 adds a visible pixel-view count (register 0x04,
 `VISIBLE_COUNT`) as a functional ECO on release 1.0's routed top, with the
 tile unchanged. Its specification, RTL, model and bench patches, ECO stages
 and sign-off configuration are here, and its bench, mutants and coverage
-pass; its layout is not finished and it is not signed off (see
-"Release 1.1").
+pass. Its layout is routed and passes every sign-off check but one, its
+own goal on nets rerouted, so it is not signed off (see "Release 1.1").
 
 ## Targets and results
 
-The figures are release 1.0's; release 1.1 has none of its own yet. Every
+The figures are release 1.0's; release 1.1's, which are not signed off, are in its section. Every
 figure below comes from that run (`make signoff` of commit `97996ad`
 from an empty build folder, own checks at `4665211`,
 runs/hsr_release_run.rst); runs/signoff.csv holds the figures that
@@ -103,8 +103,9 @@ runs/hsr_top_window.rst, runs/hsr_release_run.rst):
   no `--only` with `--release`; a whole top `--release` with it has not run.
 
 Open:
-- Release 1.1 (see its section): no layout, sign-off or own-check results
-  yet.
+- Release 1.1 (see its section): sign-off fails on its goal on nets
+  rerouted (1,365, at most 1,144); no clean `make signoff` with the ECO has
+  run, and `v1.1` is not tagged.
 - The top's trunk was not shortened (L3): the top's flops sit about 676 ps
   down the tree at SS, and each port path carries 5% OCV on that latency.
   Sign-off passes with it.
@@ -161,19 +162,36 @@ did, with the same stage stamps:
 - `make signoff` runs the ECO and its sign-off beside release 1.0's own
   checks, then the ECO's own checks.
 
-Done so far (up to commit `46e2225`): the specification, the patches, the bench
-(a count run, and exact checks of every read of 0x04), `signoff run --only
-lock,design,bench,mutants,coverage` PASS on the patched copy (30 of 30
-mutants, 100% of lines and branches) and in CI, and the ECO's own-check and
-hand-off targets, tried with release 1.0's top in place of the ECO's. Before
-its route the ECO keeps release 1.0's worst setup (+10.7 ps) and hold
-(+3.9 ps) with the new paths' hold repaired. Open: the ECO's detailed route
-stopped on six runs with DRT-1231 (a released pin beside the change left
-without an access point), and a seventh, with the count flops placed where
-the fill leaves most room, went past that point but settled near 745
-violations and was stopped (runs/hsr_top_visible_count_eco.rst). So release 1.1 has
-no layout, no sign-off run and no own-check results, no clean
-`make signoff` with the ECO has run, and `v1.1` is not tagged.
+State (runs/hsr_top_visible_count_eco.rst): release 1.1's layout was built
+from release 1.0's build folder (the release run of `97996ad`) with the ECO
+stages of commit `b63ecaf` and checked with the own checks of `9a29a06`; no
+clean `make signoff` with the ECO has run.
+
+- 12_count routes to 0 violations (970 nets routed again), and 13_repair
+  (67 threshold swaps, a buffer on the 0x04 read select, 2 nets routed)
+  leaves the flow's worst setup at +7.2 ps and hold at +3.9 ps.
+- `signoff run --record` on signoff/hsr_top_visible_count.toml: **SIGNOFF
+  FAIL** on one check. The goal on `nets_rerouted` reads 1,365 against at
+  most 1,144: the stage routed 970 nets again, and the router changed 380
+  more beside them (81 kept clock nets whose wires are unchanged but now
+  read TAPER, 299 moved). The other 29 checks pass: frozen (720 cells
+  added, the tie cell removed as its listed exception, 0 moved), equiv,
+  rtl, crossings, slack, electrical, clocks, drc, lvs, power, ir, bench,
+  coverage and mutants among them.
+- Release 1.1's figures, against release 1.0's: setup +7.1 ps func SS
+  (+10.7), +10.7 capture SS (+13.4), +84.5 shift SS (+87.3); hold +3.9 ps
+  at FF (+3.9); TNS 0; power 175.42 mW at TT (175.27, estimate); IR
+  functional VDD 1.929%, VSS 1.439% (1.922%, 1.439%), shift VDD 2.243%,
+  VSS 2.122% (2.220%, 2.122%), estimates; cell area 4,374 um2 (4,288); SLVT
+  share 20.49% (20.06%). `disp_ready` into the count flops: +13.0 ps setup
+  at SS and +38.0 ps hold at FF in the flow's timing.
+- Own checks on the ECO top with release 1.0's tile (`make
+  eco-own-checks`): reset-sim, scan-sim, scan-capture-sim,
+  physical-report, flat-timing (func SS +6.3 ps flat), shift-ir and
+  ir-maps pass.
+- Open: the goal on nets rerouted, so release 1.1 is not signed off; a
+  clean `make signoff` with the ECO, `signoff run --release` on its
+  configuration, `make eco-handoff` on the ECO top and the tag `v1.1`.
 
 ## Tools and test
 
@@ -201,7 +219,7 @@ on 15 cores and the checks about fifty minutes.
 With release 1.1, `make signoff` also runs the ECO stages and
 `signoff run --record` on signoff/hsr_top_visible_count.toml beside release
 1.0's own checks, and then `make eco-own-checks`; that has not yet run end
-to end. `make handoff` then writes the views of both levels into
+to end from a clean build folder. `make handoff` then writes the views of both levels into
 build/handoff/ with a manifest and reads each back. Stages can be run alone, from
 `make tile-synth` to `make tile-gds` (and `make tile-eco`) and `make
 top-views` to `make top-gds` (through `make top-eco`, the ECO stages 10_eco
