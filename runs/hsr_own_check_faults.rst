@@ -147,14 +147,25 @@ which plants all five tile faults from signoff/hsr_tile.toml itself::
   PASS  record       15 of 15 items passed, 0 s
   SIGNOFF PASS hsr_tile: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
 
+The top was then run whole with ``--release`` from signoff/hsr_top.toml
+itself (``-j 6``, 40 minutes, at commit ``d1f25cb`` on release 1.0's build
+folder, output in a scratch folder, not recorded), which planted its
+flat-timing fault::
+
+  PASS  drc          3 of 3 items passed, 2324 s
+  PASS  faults       1 of 1 items passed, 2375 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS hsr_top: 31 passed; not applicable: frozen, antenna, rebuilt
+
+The fault's item reads ``the command exited with 2 and printed 'FLAT FAIL
+setup_wns'``; the faulted command printed ``FLAT FAIL setup_wns -107.6 ps``
+at func SS and passed the other five cases, as in the run by hand. Its
+figures equal release 1.0's top sign-off (setup +10.681 ps, hold +3.926 ps,
+175.27 mW).
+
 What went unchecked
 -------------------
 
-* The top has not been run with ``--release`` since its fault was added,
-  so ``flat_timing_spine_cap`` has been planted only through
-  hsr_top_unreleased.toml. A whole top release took about an hour on 8
-  threads, and this fault adds about 43 minutes to it, since flat timing
-  runs once clean and once faulted.
 * Each check has one fault, planted in the tile except for flat timing. The
   top's own parts of reset-sim, scan-sim, physical-report and shift-ir see
   no fault of their own (shift-ir at the top fails only through the tile's

@@ -98,9 +98,9 @@ runs/hsr_top_window.rst, runs/hsr_release_run.rst):
   level's configuration plants a patch or a damaged built file, and the
   command counts it caught (runs/hsr_own_check_faults.rst). The five tile
   faults were caught in a whole `signoff run --release` of the tile (SIGNOFF
-  PASS, 29 checks). The top's flat-timing fault was caught from a copy of
-  the top's configuration without `release = true`, since the command takes
-  no `--only` with `--release`; a whole top `--release` with it has not run.
+  PASS, 29 checks), and the top's flat-timing fault in a whole `signoff run
+  --release` of the top (SIGNOFF PASS, 31 checks, at `d1f25cb` on release
+  1.0's build folder).
 
 Open:
 - Release 1.1 (see its section): sign-off fails on its goal on nets
