@@ -70,16 +70,24 @@ ECO_TOP := $(ECO_BUILD)/hsr_top
 eco-top: $(ECO_TOP)/13_repair.gds
 
 # Hold margin in ps before the route, the release's own (TOP_HOLD_MARGIN). The route settings
-# (eco/procs.tcl, route_changed): ECO_KEEP_GUIDES=1 keeps the guides of untouched nets, so that
-# the router may move their wires where the new ones need room. In 13_repair, with the guides
-# cleared (ECO_KEEP_GUIDES=0), the first iteration read 10 violations where 946 with them kept,
-# but the stage then found nets left unrouted, so both stages keep them. The signal nets of
-# released cells up to ECO_NEIGHBOR_UM beside a new cell in its row are routed again too, up to
-# ECO_REROUTE_CAP nets in all (0: none; tried in the run record).
-ECO_ROUTE_ENV := ECO_KEEP_GUIDES=1 ECO_NEIGHBOR_UM=0 ECO_REROUTE_CAP=1000
-ECO_REPAIR_ROUTE_ENV := ECO_KEEP_GUIDES=1 ECO_NEIGHBOR_UM=0 ECO_REROUTE_CAP=1000
+# (eco/procs.tcl, route_changed and restore_kept_wires):
+# - ECO_KEEP_GUIDES=1 keeps the guides of untouched nets, so that the router may move their wires
+#   where the new ones need room. With them cleared (0), run 19's placement read 392 violations
+#   after 8 iterations and 356 after 12, since no kept wire could move; giving back the guides of
+#   the 124 kept nets that the violations named left 404 after 14 more (run record). At 0 the
+#   first pass takes ECO_FIRST_PASS_ITER iterations, and ECO_ROUTE_PASSES bounds the passes.
+# - ECO_RESTORE_KEPT=1 gives each kept net whose wire the route changed its released wire back,
+#   unless the router's own check (check_drc, in a session of its own: eco/check_drc.tcl) then
+#   finds a marker on it that was not there with the router's wire. Run 19 moved 299 untouched
+#   nets and wrote 81 kept clock wires again with the same geometry; run 22, which gave a wire
+#   back only where it stood 0.1 um clear of every new shape, gave back 148 of 437.
+# - The signal nets of released cells up to ECO_NEIGHBOR_UM beside a new cell in its row are
+#   routed again too, up to ECO_REROUTE_CAP nets in all (0: none; tried in the run record).
+ECO_ROUTE_ENV := ECO_KEEP_GUIDES=1 ECO_FIRST_PASS_ITER=8 ECO_ROUTE_PASSES=1 ECO_RESTORE_KEPT=1 \
+                 ECO_NEIGHBOR_UM=0 ECO_REROUTE_CAP=1000
+ECO_REPAIR_ROUTE_ENV := $(ECO_ROUTE_ENV)
 $(ECO_STAMPS)/12_count: $(TOP_BUILD)/$(TOP_FINAL).odb $(TOP_BUILD)/$(TOP_FINAL).spef $(ECO_BUILD)/count/1_synth.v \
-                        eco/visible_count.tcl eco/procs.tcl $(TOP_LATE_INPUTS)
+                        eco/visible_count.tcl eco/procs.tcl eco/check_drc.tcl $(TOP_LATE_INPUTS)
 	$(call stamp,ECO_PLACED_HOLD_MARGIN=$(TOP_HOLD_MARGIN) $(ECO_ROUTE_ENV))
 
 $(ECO_TOP)/12_count.odb $(ECO_TOP)/12_count.def $(ECO_TOP)/12_count.v $(ECO_TOP)/12_count.spef &: $(ECO_STAMPS)/12_count
@@ -96,6 +104,7 @@ $(ECO_TOP)/12_count.odb $(ECO_TOP)/12_count.def $(ECO_TOP)/12_count.v $(ECO_TOP)
 # are routed in. The release's margins, in ps.
 ECO_FINAL := 13_repair
 $(ECO_STAMPS)/13_repair: $(ECO_TOP)/12_count.odb $(ECO_TOP)/12_count.spef eco/visible_count_repair.tcl eco/procs.tcl \
+                         eco/check_drc.tcl \
                          $(TOP_LATE_INPUTS)
 	$(call stamp,ECO_SETUP_MARGIN=$(TOP_SWAP_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) $(ECO_REPAIR_ROUTE_ENV))
 

@@ -345,18 +345,28 @@ proc route_changed {stage} {
   puts "ECO [llength $rerouted] nets to route"
 
   # With ECO_KEEP_GUIDES at 0, every other net keeps its wires and loses its guides, so that the
-  # detailed route cannot rip it up. At 1 every net keeps its guides: the router may then move a
-  # kept wire where a new one needs its room.
+  # detailed route cannot move it; its guides are kept aside (::kept_guides). A kept net that a
+  # violation names after the first ECO_FIRST_PASS_ITER iterations gets them back for the next
+  # pass (route_passes). At 1 every net keeps its guides: the router may then move any kept wire
+  # where a new one needs room.
+  set ::kept_guides {}
   if {!$::env(ECO_KEEP_GUIDES)} {
     set routing {}
     foreach name $rerouted {
       dict set routing $name 1
     }
     foreach net [$::block getNets] {
-      if {![$net isSpecial] && ![dict exists $routing [$net getName]]} {
-        $net clearGuides
+      if {[$net isSpecial] || [dict exists $routing [$net getName]]} continue
+      set guides {}
+      foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
       }
+      dict set ::kept_guides [$net getName] $guides
+      $net clearGuides
     }
+    puts "ECO [dict size $::kept_guides] kept nets without guides during the first pass"
   }
 
   # The M2 track along the south and north edge of each tile and plane stays closed while the
@@ -395,14 +405,15 @@ proc route_changed {stage} {
   if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "placed"} {
     exit
   }
-  set route_args [list -output_drc $reports/${stage}_drc.rpt -droute_end_iter 64 -verbose 1]
-  detailed_route {*}$route_args
+  save_kept_wires $rerouted
+  set route_args [route_passes $stage]
   set round 0
   while {[check_antennas] && $round < 3} {
     repair_antennas
     detailed_route {*}$route_args
     incr round
   }
+  restore_kept_wires $stage $rerouted
   foreach blockage $edge_blockages {
     odb::dbObstruction_destroy $blockage
   }
@@ -410,10 +421,274 @@ proc route_changed {stage} {
     [lindex $cleared 0] setNonDefaultRule [lindex $cleared 1]
   }
   check_antennas -report_file $reports/${stage}_antennas.rpt
-  if {![design_is_routed]} {
+  set report [lindex $route_args [expr {[lsearch $route_args -output_drc] + 1}]]
+  set violations [violations_in $report]
+  if {$violations} {
+    error "$violations routing violations remain ($report)"
+  }
+  if {![design_is_routed -verbose]} {
     error "unrouted nets remain"
   }
   return $rerouted
+}
+
+# KEPT WIRES
+# The detailed route may move kept wires that the new ones did not need: where it rips up a
+# window round a violation, it routes every net in it again. Every kept net's wire is copied
+# before the route (an unattached wire of the block, ::saved_wires). After it, each kept net
+# whose wire changed, and whose pins did not, gets its released wire back; the router's own
+# checker (drt::check_drc, over the box of every changed wire) then reads the markers again, and
+# a net that a marker names which was not there with the router's wires gets the router's wire
+# again, round by round, until no new marker names a net given back. The released layout held
+# every rule among released wires, and the router's result among its own; only the mix of the
+# two is checked.
+proc save_kept_wires {rerouted} {
+  set ::saved_wires {}
+  if {!$::env(ECO_RESTORE_KEPT)} {
+    return
+  }
+  set routing {}
+  foreach name $rerouted {
+    dict set routing $name 1
+  }
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [dict exists $routing [$net getName]] || [$net getWire] eq "NULL"} continue
+    set copy [odb::dbWire_create $::block]
+    $copy append [$net getWire]
+    dict set ::saved_wires [$net getName] [list $net $copy]
+  }
+  puts "ECO [dict size $::saved_wires] kept wires copied before the route"
+}
+
+proc wire_signature {wire} {
+  set signature ""
+  set length [$wire length]
+  for {set i 0} {$i < $length} {incr i} {
+    append signature [$wire getOpcode $i] : [$wire getData $i] " "
+  }
+  return $signature
+}
+
+# Bounding box {x0 y0 x1 y1} of a wire's points
+proc wire_extent {wire extent} {
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {![llength $extent]} {
+        set extent [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        continue
+      }
+      lassign $extent x0 y0 x1 y1
+      set extent [list [expr {min($x0, [$shape xMin])}] [expr {min($y0, [$shape yMin])}] \
+        [expr {max($x1, [$shape xMax])}] [expr {max($y1, [$shape yMax])}]]
+    }
+  }
+  return $extent
+}
+
+# The router's markers in a box, as a dict from the marker's text to the nets it names. The
+# database is written and checked in a session of its own (eco/check_drc.tcl): in this session,
+# after detailed_route, check_drc reads the router's wires as the route left them and sees no
+# wire given back (run 23). A check that writes no report stops the stage.
+proc drc_markers {report box} {
+  file delete $report
+  set database [file rootname $report].odb
+  write_db $database
+  set log [file rootname $report].log
+  exec env ECO_DRC_DB=$database ECO_DRC_REPORT=$report ECO_DRC_BOX=$box \
+    openroad -no_splash -exit -threads [ord::thread_count] -log $log \
+    $::env(PROJECT_ROOT)/eco/check_drc.tcl >& /dev/null
+  file delete $database
+  if {![file exists $report]} {
+    error "check_drc wrote no report $report"
+  }
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set markers {}
+  foreach {all type sources where} [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = ([^\n]*)} $text] {
+    set nets {}
+    foreach {all name} [regexp -all -inline {net:(\S+)} $sources] {
+      lappend nets $name
+    }
+    dict set markers "$type | $sources | $where" $nets
+  }
+  if {[dict size $markers] != [regexp -all {violation type:} $text]} {
+    error "check_drc report $report has markers that could not be read"
+  }
+  return $markers
+}
+
+proc restore_kept_wires {stage rerouted} {
+  if {![dict size $::saved_wires]} {
+    return
+  }
+  set reports $::out/reports
+  # Kept nets whose wire changed
+  set changed {}
+  set kept_router 0
+  set extent {}
+  dict for {name saved} $::saved_wires {
+    lassign $saved net copy
+    set wire [$net getWire]
+    if {$wire ne "NULL" && [wire_signature $wire] eq [wire_signature $copy]} {
+      odb::dbWire_destroy $copy
+      continue
+    }
+    if {[dict get $::before_nets $name] ne [net_pins $net]} {
+      # pins changed during the route (an antenna diode): the router's wire stays
+      odb::dbWire_destroy $copy
+      incr kept_router
+      continue
+    }
+    set own [wire_extent $copy {}]
+    set extent [wire_extent $copy $extent]
+    if {$wire ne "NULL"} {
+      set extent [wire_extent $wire $extent]
+    }
+    dict set changed $name [list $net $copy $wire $own]
+  }
+  set ::saved_wires {}
+  if {![dict size $changed]} {
+    puts "ECO no kept net's wire changed in the route"
+    return
+  }
+  lassign $extent x0 y0 x1 y1
+  set margin $::dbu
+  set box [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+  set before [drc_markers $reports/${stage}_restore_0.rpt $box]
+  puts "ECO [dict size $changed] kept nets' wires changed in the route; $kept_router more changed pins; [dict size $before] markers with the router's wires"
+
+  # Give every released wire back, then take back those that new markers name
+  set given {}
+  dict for {name entry} $changed {
+    lassign $entry net copy wire
+    if {$wire ne "NULL"} {
+      $wire detach
+    }
+    $copy attach $net
+    dict set given $name 1
+  }
+  for {set round 1} {$round <= 8} {incr round} {
+    set markers [drc_markers $reports/${stage}_restore_$round.rpt $box]
+    set named {}
+    set new_markers 0
+    dict for {marker nets} $markers {
+      if {[dict exists $before $marker]} continue
+      incr new_markers
+      set hit 0
+      foreach name $nets {
+        if {[dict exists $given $name]} {
+          dict set named $name 1
+          set hit 1
+        }
+      }
+      if {!$hit} {
+        # A marker on another net: every net given back whose released wire comes within a
+        # micron of it takes the router's wire again.
+        if {![regexp {\(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $marker -> mx0 my0 mx1 my1]} {
+          error "restore round $round: a marker without a box: $marker"
+        }
+        foreach name [dict keys $given] {
+          lassign [lindex [dict get $changed $name] 3] ox0 oy0 ox1 oy1
+          if {$ox1 >= ($mx0 - 1.0) * $::dbu && $ox0 <= ($mx1 + 1.0) * $::dbu &&
+              $oy1 >= ($my0 - 1.0) * $::dbu && $oy0 <= ($my1 + 1.0) * $::dbu} {
+            dict set named $name 1
+            set hit 1
+          }
+        }
+        if {!$hit} {
+          error "restore round $round: a new marker lies near no net given back: $marker"
+        }
+      }
+    }
+    puts "ECO restore round $round: $new_markers new markers, [dict size $named] nets take the router's wire again"
+    if {![dict size $named]} {
+      break
+    }
+    foreach name [dict keys $named] {
+      lassign [dict get $changed $name] net copy wire own
+      $copy detach
+      odb::dbWire_destroy $copy
+      if {$wire ne "NULL"} {
+        $wire attach $net
+      }
+      dict unset given $name
+    }
+  }
+  if {[dict size $named]} {
+    error "restore: new markers remain after $round rounds"
+  }
+  # The router's wires of nets given back are no longer needed
+  dict for {name entry} $changed {
+    lassign $entry net copy wire
+    if {[dict exists $given $name] && $wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "ECO released wire given back to [dict size $given] of [dict size $changed] kept nets whose wire the route changed"
+}
+
+# Number of violations in a report of detailed_route -output_drc; a missing report counts as a
+# failure, not as none.
+proc violations_in {report} {
+  if {![file exists $report]} {
+    error "no routing report $report"
+  }
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  return [regexp -all {violation type:} $text]
+}
+
+# The detailed route in passes. With every kept net's guides kept (ECO_KEEP_GUIDES=1), one pass
+# of up to 64 iterations. Otherwise the first pass stops after ECO_FIRST_PASS_ITER iterations,
+# and each kept net that a remaining violation names gets its guides back, so that the next
+# pass may move it; up to ECO_ROUTE_PASSES passes. Returns the arguments of the last pass.
+proc route_passes {stage} {
+  set reports $::out/reports
+  set pass 1
+  set last_iter [expr {[dict size $::kept_guides] ? $::env(ECO_FIRST_PASS_ITER) : 64}]
+  while 1 {
+    set route_args [list -output_drc $reports/${stage}_drc_$pass.rpt -droute_end_iter $last_iter -verbose 1]
+    detailed_route {*}$route_args
+    set violations [violations_in $reports/${stage}_drc_$pass.rpt]
+    puts "ECO route pass $pass: $violations violations"
+    if {!$violations || $pass >= $::env(ECO_ROUTE_PASSES)} {
+      return [lreplace $route_args 3 3 64]
+    }
+    set handle [open $reports/${stage}_drc_$pass.rpt]
+    set text [read $handle]
+    close $handle
+    set named {}
+    foreach {all name} [regexp -all -inline {net:(\S+)} $text] {
+      if {[dict exists $::kept_guides $name]} {
+        dict set named $name 1
+      }
+    }
+    if {![dict size $named]} {
+      puts "ECO no kept net is named in the violations"
+      set last_iter 64
+    }
+    foreach name [dict keys $named] {
+      set net [$::block findNet $name]
+      if {$net eq "NULL"} {
+        error "no net $name, which the routing report names"
+      }
+      foreach guide [dict get $::kept_guides $name] {
+        lassign $guide layer via_layer x0 y0 x1 y1 congested
+        odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
+      }
+      dict unset ::kept_guides $name
+    }
+    puts "ECO [dict size $named] kept nets named in the violations get their guides back"
+    incr pass
+    set last_iter 64
+  }
 }
 
 # FILL AND OUTPUTS
