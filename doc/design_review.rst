@@ -426,11 +426,11 @@ RTL, and so do the mutants and coverage of the ECO's configuration. The
 ECO's layout, built from release 1.0's build folder, was taken through
 sign-off and the own checks (runs/hsr_top_visible_count_eco.rst): for E1,
 equivalence, clocks and slack in every mode, and the scan shift
-simulation, pass; for E2, slack at SS (``disp_ready`` to the count +13.0
+simulation, pass; for E2, slack at SS (``disp_ready`` to the count +13.8
 ps in the flow's timing), hold at FF and the clocks check pass; for E5,
 frozen passes and cells added (720) and moved (0) are within their goals,
-but nets rerouted (1,365) is over its goal of 1,144, so the ECO is not
-signed off.
+but nets rerouted (1,196 on the layout of commit ``9b14d72``, 1,365 on the
+first one) is over its goal of 1,144, so the ECO is not signed off.
 
 .. list-table::
    :header-rows: 1

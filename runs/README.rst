@@ -327,3 +327,12 @@ fakeram7_256x34 model, so they are estimates.
      - 0 router violations, DRC clean
      - 4,374
      - Release 1.1: visible pixel-view count by ECO (hsr_top_visible_count_eco.rst)
+   * - top, release 1.1 ECO, runs 21 to 25: the route keeps the released wires (commit ``9b14d72``, on release 1.0's build folder)
+     - guides cleared: 348 router violations after 13 iterations, stopped; run 24 with its released wires given back and checked by check_drc: GDS, sign-off FAIL on one check (goal nets_rerouted 1,196, at most 1,144), 29 checks pass; own checks pass
+     - +6.2
+     - 0
+     - +3.9
+     - not read
+     - 0 router violations, DRC clean
+     - 4,374
+     - Release 1.1: visible pixel-view count by ECO (hsr_top_visible_count_eco.rst)

@@ -1,5 +1,5 @@
 Planted faults of the own checks
-===============================
+================================
 
 Each of the project's own checks now has a ``[[fault]]`` in the sign-off
 configuration of its level. A fault is a small patch or a damaged built file

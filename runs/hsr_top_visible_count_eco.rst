@@ -10,10 +10,11 @@ build/eco/source.
 This record is of the ECO stages run from release 1.0's build folder (the
 release run of ``97996ad``, whose stage stamps all matched). Runs 1 to 7 were
 made at commits up to ``3ffdbd8``, runs 8 to 20 with the scripts on their way
-to ``b63ecaf``, and release 1.1's layout, sign-off and own checks at
-``b63ecaf`` and ``9a29a06`` (see "Release 1.1 from run 19"). Its sign-off
-fails on one check, the goal on nets rerouted (1,365 against at most 1,144);
-the other 29 pass.
+to ``b63ecaf``, where run 19 gave a first release 1.1 layout (its sign-off
+failed on the goal on nets rerouted, 1,365 against at most 1,144), and runs
+21 to 25 with the scripts on their way to this record's commit, which gives
+back the released wires that the route moved without need. Release 1.1's
+layout is now run 24's (see "Release 1.1 from run 24").
 
 Stages
 ------
@@ -55,17 +56,20 @@ before the route on the new paths only, with the release's pre-route margin
 the two released cells that earlier routes stopped on and every signal net
 whose pins span them (see runs 8 to 20). Kept clock wires lose their
 non-default rule while the route runs. The incremental global route and the
-detailed route route them, with the guides of untouched nets kept.
+detailed route route them, with the guides of untouched nets kept. A kept
+net whose wire the route changed then gets its released wire back unless
+the router's own check, run on the database in a session of its own
+(eco/check_drc.tcl), finds a marker on it that the router's wires did not
+have; round by round, until none is new (see runs 21 to 25).
 
 ``13_repair`` (eco/visible_count_repair.tcl) times the extracted ECO, swaps
 new cells on paths within the release's swap margin (10 ps) to a faster
 threshold, puts a BUFx4 in front of the 32 loads of the 0x04 read select,
 and would add delay cells where hold misses the release's routed margin
-(5 ps). Its route keeps 12_count's wires and clears the guides of every
-untouched net.
+(5 ps). Its route and the wires it gives back work as in 12_count.
 
-What run 19's 12_count, whose database the release 1.1 layout is built
-from, printed ahead of its route::
+What run 19's 12_count printed ahead of its route (runs 21 to 25 printed
+the same lines)::
 
   COUNTER 469 cells, 32 flops, from .../build/eco/count/1_synth.v
   ECO 657 cells added before placement and repair
@@ -241,13 +245,14 @@ clock nets with a non-default rule whose wires are the same but now read
 TAPER, since the rule was off while the router wrote them; the other 299
 were moved by the router where it ripped up wires round new ones.
 
-Release 1.1 from run 19
------------------------
+First release 1.1 layout: run 19
+--------------------------------
 
-The layout of release 1.1 is run 19's 12_count with 13_repair at commit
-``b63ecaf`` (``make eco-top``; make took run 19's database as 12_count's
-output, since the stage's inputs had not changed since it ran), on release
-1.0's build folder. 13_repair printed::
+The first layout of release 1.1 was run 19's 12_count with 13_repair at
+commit ``b63ecaf`` (``make eco-top``; make took run 19's database as
+12_count's output, since the stage's inputs had not changed since it ran),
+on release 1.0's build folder. Run 24's layout has since replaced it; the
+figures of this section are run 19's. 13_repair printed::
 
   ECO timing of the routed ECO
   worst slack max -72.1
@@ -266,10 +271,6 @@ The -72.1 ps before the swaps was ``disp_ready`` into ``count[0]`` at SS,
 through a HB4xp67 that the pre-route hold repair had put on the counter's
 ``disp_ready`` branch; the swaps took the branch's buffer, the count flops
 and the gates after ``disp_ready`` to faster thresholds.
-
-The picture of the ECO top is runs/hsr_top_visible_count_route.png (``make
-eco-image``); the sign-off's check lines, without its notes, are in
-runs/hsr_top_visible_count_signoff_summary.txt.
 
 ``signoff run --record`` on signoff/hsr_top_visible_count.toml (``make
 eco-signoff``, 32 minutes at ``-j 8``): **SIGNOFF FAIL**, 29 checks passed,
@@ -335,6 +336,186 @@ release 1.0; worst flat hold +3.5 ps at FF, as before); shift-ir PASS
 (figures above); ir-maps written. The first ``make eco-own-checks`` ended
 with make's status 1, from the scan simulations that the fix then passed.
 
+Runs 21 to 25: keeping the released wires
+-----------------------------------------
+
+Runs 21 to 25 start from release 1.0's ``11_vt.odb`` with the placement and
+pre-route repair of run 19, which each of them printed again line for line
+("ECO 970 nets to route"), and differ only in the route.
+
+- Run 21 cleared the guides of every untouched net (``ECO_KEEP_GUIDES=0``),
+  now with the nets round the two DRT-1231 cells routed again. It did not
+  stop on DRT-1231, but the violations fell only slowly: 3,743 after the
+  first iteration, then 916, 757, 572, 491, 460, 433, 396, 392, 382, 360,
+  356 and 348 after the 13th. A copy of its route alone on run 19's placed
+  database printed the same figures; both were stopped. Its DEF after 8
+  iterations showed only 5 untouched nets changed, against 299 in run 19.
+  Of the 392 violations left there, 186 were M2 shorts between a kept and a
+  routed net and 39 M2 shorts between a kept net and a cell; 353 lay in the
+  40 x 20 um round the count flops.
+- Why: within 20 um of the count flops, 29.5 um2 of fill and decap have no
+  kept M2 wire over them and 260.7 um2 have one (release 1.0's database);
+  no 16 x 8 um window with its centre between x = 140 and 200 um and
+  y = 40 and 72 um has more than 26 um2 without, against the 71 um2 of the
+  count flops. The new cells' pins lie
+  under kept M2 wires, which a route with the guides cleared cannot move.
+- A route-only run on run 19's placed database, 8 iterations with the
+  guides cleared (392 violations) and then the guides given back to the 124
+  kept nets that the violations named, read 739 after the second pass's
+  first iteration and stayed at 394 to 404 for nine more; it was stopped.
+- Run 22 kept the guides, as run 19, and then gave a kept net whose wire
+  the route had changed its released wire back wherever that wire stood
+  0.1 um clear of every shape that the route drew. The route read 0
+  violations after 13 iterations, as in run 19; 437 kept nets' wires had
+  changed, and 148 got their released wire back (289 kept the router's).
+- Run 23 gave every changed kept net its released wire back and checked
+  the mix with the router's own ``check_drc``, in the stage's session. It
+  found no new marker and kept all 437. ``check_drc`` in a session of its
+  own on run 23's database found 1,498 markers that the router's wires did
+  not have (845 of them shorts): after ``detailed_route`` in the same
+  session, ``check_drc`` reads the router's wires as the route left them.
+  Run 23 was set aside.
+- Run 24 ran each check in a session of its own (eco/check_drc.tcl): 259
+  markers with the router's wires over the box of the changed wires; with
+  the 437 released wires back, 1,518 new markers, and 231 nets took the
+  router's wire again; then 80 new markers and 35 nets, 3 and 3, and 0.
+  168 kept nets got their released wire back and 269 kept the router's, so
+  that 970 + 269 nets differed from release 1.0.
+- Run 25 also copied the released wires of the nets that the stage routes
+  again only to free a pin (those of the cells in ``::opened_cells`` and
+  ``::cleared_cells`` whose pins do not change: 140 in run 24) and gave
+  them back the same way, all in one go. Of 562 changed wires, 204 got
+  their released wire back after six rounds (2,133, 145, 15, 2, 1 and 0 new
+  markers), 36 of them of those nets; but a net that took the router's
+  wire again took the room of kept nets given back, and 358 kept the
+  router's wire: 934 + 358 = 1,292 nets differed from release 1.0, more
+  than run 24's 1,239. Run 25 was set aside, and its change to
+  eco/procs.tcl was not kept.
+
+Release 1.1's layout is now run 24's 12_count (``ECO_RESTORE_KEPT=1``,
+the guides kept) with 13_repair, both with the scripts of this record's
+commit.
+
+Release 1.1 from run 24
+-----------------------
+
+The layout of release 1.1 is run 24's 12_count with 13_repair, both with
+the ECO stages of commit ``9b14d72``, on release 1.0's build folder. Run
+24's outputs were copied into build/eco/hsr_top and make wrote 12_count's
+stamp from the same inputs and settings (eco/visible_count.tcl,
+eco/procs.tcl and eco/check_drc.tcl byte for byte as run 24 ran them);
+``make eco-top`` then ran 13_repair and the GDS. 12_count's route, after
+the lines above::
+
+  ECO route pass 1: 0 violations
+  ECO 437 kept nets' wires changed in the route; 0 more changed pins; 259 markers with the router's wires
+  ECO restore round 1: 1518 new markers, 231 nets take the router's wire again
+  ECO restore round 2: 80 new markers, 35 nets take the router's wire again
+  ECO restore round 3: 3 new markers, 3 nets take the router's wire again
+  ECO restore round 4: 0 new markers, 0 nets take the router's wire again
+  ECO released wire given back to 168 of 437 kept nets whose wire the route changed
+  ECO ADDED 719
+  ECO REMOVED 1
+  ECO RESIZED 175
+  ECO MOVED 0
+  ECO REROUTED 970
+
+(All 175 cells that ``RESIZED`` counts are fill and decap cells: the fill
+placed after the route takes the names of removed fill cells with other
+masters. Sign-off's frozen check reads 0 cells resized.) 13_repair printed::
+
+  ECO timing of the routed ECO
+  worst slack max -72.1
+  worst slack min 3.9
+  tns max -147.5
+  ECO 67 cells swapped to a faster threshold
+  ECO u_regs\/eco_read_count_buffer drives the 32 loads of u_regs\/eco_read_count_net
+  ECO timing after repair
+  worst slack max 6.3
+  worst slack min 3.9
+  tns max 0.0
+  ECO repair added 1 cells
+  ECO 2 nets to route
+  ECO route pass 1: 0 violations
+  ECO 356 kept nets' wires changed in the route; 0 more changed pins; 249 markers with the router's wires
+  ECO restore round 1: 486 new markers, 103 nets take the router's wire again
+  ECO restore round 2: 317 new markers, 64 nets take the router's wire again
+  ECO restore round 3: 21 new markers, 14 nets take the router's wire again
+  ECO restore round 4: 8 new markers, 2 nets take the router's wire again
+  ECO restore round 5: 0 new markers, 0 nets take the router's wire again
+  ECO released wire given back to 173 of 356 kept nets whose wire the route changed
+
+13_repair's route of its two nets read 913 violations after its first
+iteration and then 232, 154, 86, 10, 2, 2 and 0, as run 19's did (946 and
+down): the router moved 356 kept wires round two short nets, 183 of which
+kept the router's wire. Where those 913 come from was not read.
+
+The picture of the ECO top is runs/hsr_top_visible_count_route.png (``make
+eco-image``); the sign-off's check lines, without its notes, are in
+runs/hsr_top_visible_count_signoff_summary.txt.
+
+``signoff run --record`` on signoff/hsr_top_visible_count.toml (``make
+eco-release``, 32 minutes at ``-j 8``): **SIGNOFF FAIL**, 29 checks passed,
+and the one that failed is goals: ``nets_rerouted`` is 1,196 against at
+most 1,144 (run 19: 1,365). Every other check passed, among them frozen
+(ports, pins, pin order, outline and placement, with the tie cell
+``u_regs/_1042_`` as the one listed exception), equiv and rtl against the
+patched RTL, crossings, slack (54 of 54), electrical (19 of 19), parasitics,
+clocks, routing, drc (3 of 3, on 244 of 1,218 windows as the command samples
+them), lvs, power, ir, gatesim, bench, coverage and mutants. Frozen figures:
+720 cells added, 1 removed (the tie cell), 0 resized, 0 moved; 1,196 nets
+rerouted.
+
+Before and after, from sign-off's report of release 1.0's top (release run)
+and of the ECO top; slack in ps, setup then hold:
+
+===========  ==============  ==============  =============  =============
+mode corner  setup 1.0       setup 1.1       hold 1.0       hold 1.1
+===========  ==============  ==============  =============  =============
+func SS      +10.7           +6.2            +24.6          +24.5
+func TT      +163.2          +136.8          +11.0          +10.9
+func FF      +205.0          +201.8          +3.9           +3.9
+capture SS   +13.4           +10.5           +24.6          +24.5
+capture TT   +342.4          +340.3          +11.0          +10.9
+capture FF   +528.0          +525.7          +3.9           +3.9
+shift SS     +87.3           +85.5           +24.6          +24.5
+shift TT     +380.4          +374.7          +11.0          +10.9
+shift FF     +535.9          +530.6          +3.9           +3.9
+===========  ==============  ==============  =============  =============
+
+TNS is 0 in every mode and corner in both (no endpoint has negative slack).
+Other figures, release 1.0 then 1.1: power at TT on the workload 175.27 and
+175.42 mW (leakage 0.628 and 0.632 mW, clock 3.52 and 3.58 mW); cell area
+4,288.1 and 4,374.2 um2; placed cells 27,196 and 27,915, registers 3,761
+and 3,817; wire length 463,648 and 478,174 um; port skew 86.5 and 91.8 ps;
+clock skew 132.2 and 138.1 ps at SS. Power and IR rest on the typical-only
+fakeram7_256x34 model and are estimates.
+
+IR per rail (``make eco-ir-maps``, runs/hsr_top_visible_count_ir_*.png),
+release 1.0 then 1.1: functional VDD 1.922% and 1.929%, VSS 1.439% and
+1.439% (limit 2.1%); shift at 1.25 x VDD 2.220% and 2.243%, VSS 2.122% and
+2.122% (limit 2.625%); the same as run 19's.
+
+``disp_ready`` to the count flops, timed by the flow's OpenSTA session on
+13_repair.odb with its SPEF and the functional SDC (not sign-off's run): the
+worst setup is +13.8 ps at SS (``count[10]``) and +201.9 ps at FF; the worst
+hold is +37.8 ps at FF (``count[4]``) and +105.4 ps at SS. Sign-off's worst
+setup of the ECO top, +6.2 ps at SS, is release 1.0's own path class
+(``u_spine/tile_beat_data[252]`` into tile 7).
+
+Own checks on the ECO top with release 1.0's tile, the steps of ``make
+eco-own-checks`` run by hand at ``9b14d72`` (reset-sim, scan-sim,
+scan-capture-sim and physical-report beside the sign-off run, then
+flat-timing, shift-ir and ir-maps after it): reset-sim PASS; scan-sim PASS
+on both levels (chains 32 to 35 of 79, 1,247, 1,247 and 1,244 flops);
+scan-capture-sim PASS (the good sequence: 0 mismatches in every tile and in
+the core's 3,817 flops; the faulty one: 1,310 and 1,539 in tiles 6 and 7
+and 2 in the core); physical-report PASS in every mode and corner (the
+top's SLVT share 20.49%, 5,721 of 27,915 cells); flat-timing PASS in every
+mode at SS and FF (func SS setup +5.4 ps flat, against +9.9 in release 1.0
+and +6.3 on run 19's layout; worst flat hold +3.5 ps at FF, as before);
+shift-ir PASS (figures above); ir-maps written.
+
 Not run
 -------
 
@@ -342,9 +523,10 @@ Not run
   --release`` on the ECO configuration (it cannot pass while the goal on
   nets rerouted fails), ``make eco-handoff`` on the ECO top, and the tag
   ``v1.1``.
-- A route that keeps ``nets_rerouted`` within its goal. Two ways are
-  untried: keeping a kept clock net's wire exactly as it was while its rule
-  is off (81 nets), and keeping the router from moving untouched wires
-  (299 nets) without the DRT-1231 stop that the cleared guides brought in
-  runs 12 and 13.
-- A whole ``signoff run --release`` of the top with its flat-timing fault.
+- A route that keeps ``nets_rerouted`` within its goal: 52 nets too many
+  remain. Untried: giving back the released wires of the nets routed again
+  only to free a pin after the kept nets' (run 25 tried both at once);
+  reading where 13_repair's 913 first-iteration violations come from, since
+  its route of two nets moved 356 kept wires and 183 stayed moved; and
+  placing new cells where no kept M2 wire runs over them, which the count
+  block's region has little room for.

@@ -32,11 +32,11 @@ hsr_top_visible_count,core_area_um2,118810
 hsr_top_visible_count,die_area_um2,120505
 hsr_top_visible_count,excepted_endpoints,2175
 hsr_top_visible_count,exceptions,17
-hsr_top_visible_count,hold_slack_ns,0.003914
+hsr_top_visible_count,hold_slack_ns,0.003913
 hsr_top_visible_count,max_delays_ns,3.3889
 hsr_top_visible_count,period_ns,0.8889
-hsr_top_visible_count,power_mw,175.417
-hsr_top_visible_count,setup_slack_ns,0.007134
+hsr_top_visible_count,power_mw,175.415
+hsr_top_visible_count,setup_slack_ns,0.006214
 hsr_top_visible_count,synth_cells,20145
 hsr_top_visible_count,timed_endpoints,34959
-hsr_top_visible_count,wire_length_um,478173
+hsr_top_visible_count,wire_length_um,478174

@@ -27,7 +27,8 @@ Release 1.1 adds a visible pixel-view count (register 0x04,
 tile unchanged. Its specification, RTL, model and bench patches, ECO stages
 and sign-off configuration are here, and its bench, mutants and coverage
 pass. Its layout is routed and passes every sign-off check but one, its
-own goal on nets rerouted, so it is not signed off (see "Release 1.1").
+own goal on nets rerouted (1,196 against at most 1,144), so it is not
+signed off (see "Release 1.1").
 
 ## Targets and results
 
@@ -104,7 +105,7 @@ runs/hsr_top_window.rst, runs/hsr_release_run.rst):
 
 Open:
 - Release 1.1 (see its section): sign-off fails on its goal on nets
-  rerouted (1,365, at most 1,144); no clean `make signoff` with the ECO has
+  rerouted (1,196, at most 1,144); no clean `make signoff` with the ECO has
   run, and `v1.1` is not tagged.
 - The top's trunk was not shortened (L3): the top's flops sit about 676 ps
   down the tree at SS, and each port path carries 5% OCV on that latency.
@@ -164,31 +165,32 @@ did, with the same stage stamps:
 
 State (runs/hsr_top_visible_count_eco.rst): release 1.1's layout was built
 from release 1.0's build folder (the release run of `97996ad`) with the ECO
-stages of commit `b63ecaf` and checked with the own checks of `9a29a06`; no
-clean `make signoff` with the ECO has run.
+stages of commit `9b14d72` (run 24's 12_count, then 13_repair and the GDS by
+`make eco-top`); no clean `make signoff` with the ECO has run.
 
-- 12_count routes to 0 violations (970 nets routed again), and 13_repair
-  (67 threshold swaps, a buffer on the 0x04 read select, 2 nets routed)
-  leaves the flow's worst setup at +7.2 ps and hold at +3.9 ps.
+- 12_count routes to 0 violations (970 nets routed again). The router moved
+  437 kept wires beside them; each takes its released wire back unless the
+  router's own check (`check_drc`, in a session of its own) then finds a
+  new marker on it, and 168 did. 13_repair (67 threshold swaps, a buffer on
+  the 0x04 read select, 2 nets routed, 173 of 356 moved wires given back)
+  leaves the flow's worst setup at +6.3 ps and hold at +3.9 ps.
 - `signoff run --record` on signoff/hsr_top_visible_count.toml: **SIGNOFF
-  FAIL** on one check. The goal on `nets_rerouted` reads 1,365 against at
-  most 1,144: the stage routed 970 nets again, and the router changed 380
-  more beside them (81 kept clock nets whose wires are unchanged but now
-  read TAPER, 299 moved). The other 29 checks pass: frozen (720 cells
-  added, the tie cell removed as its listed exception, 0 moved), equiv,
-  rtl, crossings, slack, electrical, clocks, drc, lvs, power, ir, bench,
-  coverage and mutants among them.
-- Release 1.1's figures, against release 1.0's: setup +7.1 ps func SS
-  (+10.7), +10.7 capture SS (+13.4), +84.5 shift SS (+87.3); hold +3.9 ps
+  FAIL** on one check. The goal on `nets_rerouted` reads 1,196 against at
+  most 1,144 (the first layout, run 19 at `b63ecaf`: 1,365). The other 29
+  checks pass: frozen (720 cells added, the tie cell removed as its listed
+  exception, 0 moved), equiv, rtl, crossings, slack, electrical, clocks,
+  drc, lvs, power, ir, bench, coverage and mutants among them.
+- Release 1.1's figures, against release 1.0's: setup +6.2 ps func SS
+  (+10.7), +10.5 capture SS (+13.4), +85.5 shift SS (+87.3); hold +3.9 ps
   at FF (+3.9); TNS 0; power 175.42 mW at TT (175.27, estimate); IR
   functional VDD 1.929%, VSS 1.439% (1.922%, 1.439%), shift VDD 2.243%,
-  VSS 2.122% (2.220%, 2.122%), estimates; cell area 4,374 um2 (4,288); SLVT
-  share 20.49% (20.06%). `disp_ready` into the count flops: +13.0 ps setup
-  at SS and +38.0 ps hold at FF in the flow's timing.
+  VSS 2.122% (2.220%, 2.122%), estimates; cell area 4,374 um2 (4,288); SLVT share 20.49% (20.06%).
+  `disp_ready` into the count flops: +13.8 ps setup at SS and +37.8 ps hold
+  at FF in the flow's timing.
 - Own checks on the ECO top with release 1.0's tile (`make
-  eco-own-checks`): reset-sim, scan-sim, scan-capture-sim,
-  physical-report, flat-timing (func SS +6.3 ps flat), shift-ir and
-  ir-maps pass.
+  eco-own-checks`, its steps run by hand): reset-sim, scan-sim,
+  scan-capture-sim, physical-report, flat-timing (func SS +5.4 ps flat),
+  shift-ir and ir-maps pass.
 - Open: the goal on nets rerouted, so release 1.1 is not signed off; a
   clean `make signoff` with the ECO, `signoff run --release` on its
   configuration, `make eco-handoff` on the ECO top and the tag `v1.1`.
