@@ -177,11 +177,9 @@ ci:
 	$(MAKE) -j2 ci-function ci-tile
 	$(MAKE) ci-early
 
-ci-function: reset-sim eco-source
+ci-function: reset-sim
 	signoff run signoff/hsr_tile.toml -j 3 --only lock,design,bench,mutants,coverage --out build/ci/hsr_tile
 	signoff run signoff/hsr_top.toml -j 3 --only lock,design,bench,mutants,coverage --out build/ci/hsr_top
-	signoff run signoff/hsr_top_visible_count.toml -j 3 --only lock,design,bench,mutants,coverage \
-	  --out build/ci/hsr_top_visible_count
 
 # Four-state simulation of both levels after reset in Icarus: no control output may be unknown.
 reset-sim:
@@ -194,9 +192,6 @@ ci-early: $(TILE_BUILD)/5_place.odb
 
 # TOP
 -include flow/hsr_top/rules.mk
-
-# RELEASE 1.1
-include eco/eco.mk
 
 # PROJECT REPORTS
 # SLVT share, utilization, aspect, scan balance, skew and insertion delay of each level; flat
@@ -251,15 +246,13 @@ ir-maps: $(TILE_BUILD)/$(TILE_FINAL).def $(TOP_BUILD)/$(TOP_FINAL).def
 	  --ram-lef $(KIT)/lef/fakeram7_256x34.lef --out runs
 
 # SIGN-OFF
-# Both levels of release 1.0 from the checkout to GDS, the command on each, then the project's
-# own checks; beside those, release 1.1's ECO on the top, its sign-off, and then its own checks.
+# Both levels from the checkout to GDS, the command on each, then the project's own checks.
 # A failing check does not stop the rest; make's status reports it.
 .PHONY: signoff signoff-tile signoff-top own-checks layout-checks
 # The tile's sign-off runs beside the top's layout, which takes the tile's views.
 signoff:
 	status=0; $(MAKE) -k -j2 signoff-tile $(TOP_BUILD)/$(TOP_FINAL).gds || status=1; \
-	  $(MAKE) -k -j2 own-checks eco-release || status=1; \
-	  $(MAKE) -k eco-own-checks || status=1; exit $$status
+	  $(MAKE) -k own-checks || status=1; exit $$status
 
 signoff-tile: $(TILE_BUILD)/$(TILE_FINAL).gds
 	signoff run signoff/hsr_tile.toml -j 4 --record

@@ -20,6 +20,7 @@
     "rtl/hsr_tile.sv",
     "rtl/hsr_tile_drain.sv",
     "rtl/hsr_tile_in.sv",
+    "rtl/hsr_visible_count.sv",
     "rtl/hsr_top.sv"
   ],
   "inc": [],
@@ -77,7 +78,10 @@
       "tests/cases/capture.depth",
       "tests/cases/stalls.cmd",
       "tests/cases/stalls.disp",
-      "tests/cases/stalls.depth"
+      "tests/cases/stalls.depth",
+      "tests/cases/count.cmd",
+      "tests/cases/count.disp",
+      "tests/cases/count.depth"
     ],
     "seconds": 8,
     "plusargs": [
@@ -88,7 +92,8 @@
       "+test=resets",
       "+test=edges",
       "+test=capture",
-      "+test=stalls"
+      "+test=stalls",
+      "+test=count"
     ]
   },
   "spec": "doc/interface.rst",

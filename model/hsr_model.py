@@ -25,12 +25,15 @@ VIEW_OFFSET0 = 0x00
 VIEW_OFFSET1 = 0x01
 DEPTH_FUNC = 0x02
 CLEAR_DEPTH = 0x03
+VISIBLE_COUNT = 0x04
+COUNT_MASK = (1 << 32) - 1
 
 REGISTER_MASKS = {
     VIEW_OFFSET0: (1 << OFFSET_W) - 1,
     VIEW_OFFSET1: (1 << OFFSET_W) - 1,
     DEPTH_FUNC: 0x7,
     CLEAR_DEPTH: DEPTH_MAX,
+    VISIBLE_COUNT: COUNT_MASK,
 }
 
 REGISTER_RESETS = {
@@ -38,6 +41,7 @@ REGISTER_RESETS = {
     VIEW_OFFSET1: 0,
     DEPTH_FUNC: 1,
     CLEAR_DEPTH: DEPTH_MAX,
+    VISIBLE_COUNT: 0,
 }
 
 FUNC_NEVER, FUNC_LESS, FUNC_EQUAL, FUNC_LEQUAL = 0, 1, 2, 3
@@ -178,6 +182,7 @@ class Unit:
         self.held_depth = [[0] * PIXELS for _ in range(2)]
         self.held_tag = [[0] * PIXELS for _ in range(2)]
         self.held_covered = [[False] * PIXELS for _ in range(2)]
+        self.unsent = []
 
     def write(self, address, data):
         if address in REGISTER_MASKS:
@@ -220,10 +225,32 @@ class Unit:
             ordered = sorted(groups.items(), key=lambda item: (item[1] & -item[1]))
             for tag, mask in ordered:
                 self.dispatch.append(sequence | tag << 14 | mask << 6 | quad)
+                self.unsent.append(self.dispatch[-1])
             for view, pixel, bit in quad_pixels(quad)[:4]:
                 self.depth_stream.append(self.held_depth[1][pixel] << 24 | self.held_depth[0][pixel])
         self.dispatch.append(sequence | 1 << 24)
+        self.unsent.append(self.dispatch[-1])
         self.sequence = (self.sequence + 1) % 128
+
+    # VISIBLE COUNT
+    def transfer(self, load=None):
+        """Transfers the oldest unsent dispatch entry. A write to the count that the core takes
+        in the same cycle is given as load: the written value wins and the entry adds to it."""
+        entry = self.unsent.pop(0)
+        base = self.registers[VISIBLE_COUNT] if load is None else load & COUNT_MASK
+        self.registers[VISIBLE_COUNT] = (base + visible_views(entry)) & COUNT_MASK
+        return entry
+
+    def transfer_all(self):
+        while self.unsent:
+            self.transfer()
+
+
+def visible_views(entry):
+    """Pixel-views that a dispatch entry adds to the count. An end marker adds none."""
+    if (entry >> 24) & 1:
+        return 0
+    return bin((entry >> 6) & 0xFF).count("1")
 
 
 def entry_fields(entry):
@@ -275,6 +302,25 @@ def self_test():
                              z0=100 << 8).pack())
     quad0 = [entry_fields(e) for e in unit.dispatch if entry_fields(e)["quad"] == 0][:2]
     assert [(e["tag"], e["mask"]) for e in quad0] == [(9, 0x55), (3, 0xAA)], quad0
+
+    # visible count: wrap, a load in the cycle of a transfer, end marker, core reset
+    unit = Unit()
+    unit.write(VISIBLE_COUNT, 0xFFFFFF00)
+    unit.primitive(Primitive(tag=2, last=True, edges=whole, z0=1 << 8).pack())
+    for _ in range(32):
+        unit.transfer()
+    assert unit.read(VISIBLE_COUNT) == 0
+    unit.transfer(load=0xFFFFFFFB)
+    assert unit.read(VISIBLE_COUNT) == 3
+    unit.transfer_all()
+    assert unit.read(VISIBLE_COUNT) == 3 + 31 * 8
+    unit.write(VISIBLE_COUNT, 0x00FFFFFE)
+    unit.primitive(Primitive(tag=2, last=True, edges=((-1, 0, 0), (0, -1, 0), (0, 0, 1)),
+                             z0=1 << 8).pack())
+    unit.transfer_all()
+    assert unit.read(VISIBLE_COUNT) == 0x01000000
+    unit.reset_core()
+    assert unit.read(VISIBLE_COUNT) == 0 and not unit.unsent
 
     # word packing is its own inverse
     sample = Primitive(tag=1023, last=True, edges=((-(1 << 23), (1 << 23) - 1, -(1 << 35)),) * 3,

@@ -16,19 +16,23 @@ module hsr_regs
   output logic [OFFSET_W-1:0] view_offset0,
   output logic [OFFSET_W-1:0] view_offset1,
   output logic [FUNC_W-1:0]   depth_func,
-  output logic [DEPTH_W-1:0]  clear_depth
+  output logic [DEPTH_W-1:0]  clear_depth,
+  output logic                count_load,
+  output logic [31:0]         count_value,
+  input  logic [31:0]         visible_count
 );
 
-  localparam logic [7:0] ADDR_VIEW_OFFSET0 = 8'h00;
-  localparam logic [7:0] ADDR_VIEW_OFFSET1 = 8'h01;
-  localparam logic [7:0] ADDR_DEPTH_FUNC   = 8'h02;
-  localparam logic [7:0] ADDR_CLEAR_DEPTH  = 8'h03;
+  localparam logic [7:0] ADDR_VIEW_OFFSET0  = 8'h00;
+  localparam logic [7:0] ADDR_VIEW_OFFSET1  = 8'h01;
+  localparam logic [7:0] ADDR_DEPTH_FUNC    = 8'h02;
+  localparam logic [7:0] ADDR_CLEAR_DEPTH   = 8'h03;
+  localparam logic [7:0] ADDR_VISIBLE_COUNT = 8'h04;
 
   // REGISTER CLOCK HALF
   logic               request;            // level to the core
   logic               hold_write;
   logic [7:0]         hold_address;
-  logic [DEPTH_W-1:0] hold_data;          // widest register
+  logic [31:0]        hold_data;          // widest register
   logic               acknowledge;        // level from the core
   logic               acknowledge_seen;
   logic [31:0]        core_read_data;
@@ -70,18 +74,13 @@ module hsr_regs
     end
   end
 
-  // no register is wider than 24 bits
-  logic [31-DEPTH_W:0] unused_write_data;
-
-  assign unused_write_data = reg_wdata[31:DEPTH_W];
-
   // Held from the start until the request is dropped, so the core reads
   // them settled once its synchronized request rises.
   always_ff @(posedge reg_clk) begin
     if (start) begin
       hold_write <= reg_write;
       hold_address <= reg_addr;
-      hold_data <= reg_wdata[DEPTH_W-1:0];
+      hold_data <= reg_wdata;
     end
   end
 
@@ -136,16 +135,21 @@ module hsr_regs
     end
   end
 
+  // VISIBLE_COUNT is held in hsr_visible_count beside the dispatch output
+  assign count_load = write_access & (hold_address == ADDR_VISIBLE_COUNT);
+  assign count_value = hold_data;
+
   // READ DATA
   logic [31:0] read_value;
 
   always_comb begin
     case (hold_address)
-      ADDR_VIEW_OFFSET0: read_value = 32'(view_offset0);
-      ADDR_VIEW_OFFSET1: read_value = 32'(view_offset1);
-      ADDR_DEPTH_FUNC:   read_value = 32'(depth_func);
-      ADDR_CLEAR_DEPTH:  read_value = 32'(clear_depth);
-      default:           read_value = '0;
+      ADDR_VIEW_OFFSET0:  read_value = 32'(view_offset0);
+      ADDR_VIEW_OFFSET1:  read_value = 32'(view_offset1);
+      ADDR_DEPTH_FUNC:    read_value = 32'(depth_func);
+      ADDR_CLEAR_DEPTH:   read_value = 32'(clear_depth);
+      ADDR_VISIBLE_COUNT: read_value = visible_count;
+      default:            read_value = '0;
     endcase
   end
 

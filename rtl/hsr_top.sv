@@ -91,22 +91,28 @@ module hsr_top
   logic [OFFSET_W-1:0] view_offset1;
   logic [FUNC_W-1:0]   depth_func;
   logic [DEPTH_W-1:0]  clear_depth;
+  logic                count_load;
+  logic [31:0]         count_value;
+  logic [31:0]         visible_count;
 
   hsr_regs u_regs (
-    .reg_clk      (register_clk),
-    .reg_rst      (register_rst),
-    .reg_req      (reg_req),
-    .reg_write    (reg_write),
-    .reg_addr     (reg_addr),
-    .reg_wdata    (reg_wdata),
-    .reg_ack      (reg_ack),
-    .reg_rdata    (reg_rdata),
-    .clk          (core_clk),
-    .rst          (core_rst),
-    .view_offset0 (view_offset0),
-    .view_offset1 (view_offset1),
-    .depth_func   (depth_func),
-    .clear_depth  (clear_depth)
+    .reg_clk       (register_clk),
+    .reg_rst       (register_rst),
+    .reg_req       (reg_req),
+    .reg_write     (reg_write),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_ack       (reg_ack),
+    .reg_rdata     (reg_rdata),
+    .clk           (core_clk),
+    .rst           (core_rst),
+    .view_offset0  (view_offset0),
+    .view_offset1  (view_offset1),
+    .depth_func    (depth_func),
+    .clear_depth   (clear_depth),
+    .count_load    (count_load),
+    .count_value   (count_value),
+    .visible_count (visible_count)
   );
 
   // PRIMITIVE INPUT
@@ -254,6 +260,17 @@ module hsr_top
     .depth_valid   (depth_valid),
     .depth_ready   (depth_ready),
     .depth_data    (depth_data)
+  );
+
+  hsr_visible_count u_visible_count (
+    .clk        (core_clk),
+    .rst        (core_rst),
+    .load       (count_load),
+    .load_value (count_value),
+    .disp_valid (disp_valid),
+    .disp_ready (disp_ready),
+    .disp_data  (disp_data),
+    .count      (visible_count)
   );
 
   // SCAN

@@ -6,19 +6,6 @@ synth = "build/hsr_top/1_synth.v"
 odb = "build/hsr_top/11_vt.odb"
 gds = "build/hsr_top/11_vt.gds"
 
-# The register port is 32 bits wide and no register in the register table (Interface,
-# Registers) is wider than 24 bits, the depth width that hsr_regs carries: bits 31 to 24 read as
-# zero and are ignored on write.
-[[allow]]
-what = "constant_output"
-names = ["reg_rdata[24]", "reg_rdata[25]", "reg_rdata[26]", "reg_rdata[27]", "reg_rdata[28]", "reg_rdata[29]", "reg_rdata[30]", "reg_rdata[31]"]
-reason = "register bits 31 to 24 read as zero: no register is wider than 24 bits"
-
-[[allow]]
-what = "unread_input"
-names = ["reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
-reason = "register bits 31 to 24 are ignored on write: no register is wider than 24 bits"
-
 # CLOCK-DOMAIN CROSSINGS
 # clk and reg_clk are asynchronous in func (architecture, register port). The register handshake
 # is four-phase: request into the core and acknowledge back each pass a two-flop synchronizer,
@@ -50,13 +37,13 @@ reason = "read data is held in the core until the port takes it on the synchroni
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.hold_data", "u_regs.hold_write"]
-to = ["u_regs.clear_depth", "u_regs.depth_func", "u_regs.view_offset0", "u_regs.view_offset1"]
+to = ["u_regs.clear_depth", "u_regs.depth_func", "u_regs.view_offset0", "u_regs.view_offset1", "u_visible_count.count"]
 reason = "write data and direction are held in the register domain while the request is up; the core loads them on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.hold_address"]
-to = ["u_regs.clear_depth", "u_regs.core_read_data", "u_regs.depth_func", "u_regs.view_offset0", "u_regs.view_offset1"]
+to = ["u_regs.clear_depth", "u_regs.core_read_data", "u_regs.depth_func", "u_regs.view_offset0", "u_regs.view_offset1", "u_visible_count.count"]
 reason = "the address is held in the register domain while the request is up; the core decodes it on the synchronized request"
 
 # PLANTED FAULTS OF THE OWN CHECKS
