@@ -4,6 +4,7 @@ module hsr_ctrl
 (
   input  logic       clk,
   input  logic       rst,
+  input  logic       scan_en,        // assertion only
 
   output logic       prim_ready,
   input  logic       arrival,
@@ -103,8 +104,11 @@ module hsr_ctrl
 
   // TOKEN CHECK
   // Every tile returns its token for each beat 0 a fixed time later, and none
-  // survives a reset. This history exists only for the assertion.
+  // survives a reset. This history exists only for the assertion. A shift
+  // loads the chains' state and staggers the clock copies, so the check holds
+  // only from a core reset until the next shift.
   logic [TOKEN_DELAY-1:0] issue_history;
+  logic                   token_check;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -115,7 +119,15 @@ module hsr_ctrl
   end
 
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (scan_en) begin
+      token_check <= 1'b0;
+    end else if (rst) begin
+      token_check <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && !scan_en && token_check) begin
       assert (tile_token == {8{issue_history[TOKEN_DELAY-1]}});
     end
   end

@@ -4,6 +4,7 @@ module hsr_prim_in
 (
   input  logic                clk,
   input  logic                rst,
+  input  logic                scan_en,        // assertion only
 
   input  logic                prim_valid,
   input  logic                prim_ready,     // as driven on the port this cycle
@@ -79,9 +80,22 @@ module hsr_prim_in
     end
   end
 
-  // hsr_ctrl raises prim_ready only when the head will be free for the arrival
+  // HEAD CHECK
+  // hsr_ctrl raises prim_ready only when the head will be free for the
+  // arrival. After a shift the head holds the chains' state, so the check
+  // holds only from a core reset until the next shift.
+  logic head_check;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (scan_en) begin
+      head_check <= 1'b0;
+    end else if (rst) begin
+      head_check <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && !scan_en && head_check) begin
       assert (!(arrival && head_valid && !pop));
     end
   end

@@ -45,10 +45,7 @@ module hsr_regs
 
   // A transfer starts only once the core has dropped its previous
   // acknowledge, which also covers a register reset that cut a transfer short.
-  // The request falls as soon as the acknowledge is seen. If a core reset cut
-  // that acknowledge short, the core may serve the request once more as it
-  // leaves reset, but that pulse is over within a few core cycles and is never
-  // sampled by the next reg_clk edge, since clk runs about eleven times faster.
+  // The request falls as soon as the acknowledge is seen.
   logic start;
   logic complete;
 
@@ -84,7 +81,8 @@ module hsr_regs
     end
   end
 
-  // core_read_data is loaded with the core acknowledge and holds while it is up
+  // core_read_data is loaded once, as the core raises acknowledge, and holds
+  // until the request falls, a core reset included
   always_ff @(posedge reg_clk) begin
     if (complete) begin
       reg_rdata <= core_read_data;
@@ -101,13 +99,15 @@ module hsr_regs
     .q   (request_seen)
   );
 
-  assign access = request_seen & ~acknowledge;
+  assign access = request_seen & ~acknowledge & ~rst;
 
-  // A request still up when the core leaves reset is served then, so a
-  // transfer caught by a core reset completes with its write in effect.
+  // A core reset serves no request and keeps an acknowledge already given
+  // until the request falls, so a served read is not loaded again while the
+  // register half takes it. A request not yet served is served as the core
+  // leaves reset, so its write takes effect.
   always_ff @(posedge clk) begin
     if (rst) begin
-      acknowledge <= 1'b0;
+      acknowledge <= acknowledge & request_seen;
     end else begin
       acknowledge <= request_seen;
     end

@@ -128,6 +128,7 @@ module hsr_top
   hsr_prim_in u_prim_in (
     .clk          (core_clk),
     .rst          (core_rst),
+    .scan_en      (scan_en),
     .prim_valid   (prim_valid),
     .prim_ready   (prim_ready),
     .prim_data    (prim_data),
@@ -156,6 +157,7 @@ module hsr_top
   hsr_ctrl u_ctrl (
     .clk             (core_clk),
     .rst             (core_rst),
+    .scan_en         (scan_en),
     .prim_ready      (prim_ready),
     .arrival         (arrival),
     .head_valid      (head_valid),

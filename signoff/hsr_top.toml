@@ -32,7 +32,7 @@ reason = "asynchronous core reset, synchronized in clk and then used as a synchr
 scheme = "qualified"
 from = ["u_regs.core_read_data"]
 to = ["u_regs.reg_rdata"]
-reason = "read data is held in the core until the port takes it on the synchronized acknowledge"
+reason = "the core loads read data only in the cycle in which it raises acknowledge, and neither loads it again nor drops acknowledge, a core reset included, until the request falls, which follows the port taking it on the synchronized acknowledge"
 
 [[crossing]]
 scheme = "qualified"
