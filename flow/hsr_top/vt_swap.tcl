@@ -22,9 +22,11 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 # repair_timing's own threshold swap crashes here in the global router's callback (no route is
-# loaded), so the cells of each missing path are swapped by odb, the slowest threshold first.
+# loaded), so the cells of each missing path are swapped by odb. The kit's thresholds run from
+# slow to fast as RVT, LVT and SLVT, and a cell moves one step a round, however many of its pins
+# lie on missing paths.
 proc faster_master {master} {
-  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_R} {
+  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
     if {[string match *$from $master]} {
       return [[ord::get_db] findMaster [string range $master 0 end-[string length $from]]$to]
     }
@@ -35,6 +37,7 @@ for {set round 0} {$round < 4} {incr round} {
   set path_ends [find_timing_paths -path_delay max -slack_max $::env(SWAP_SETUP_MARGIN) -group_path_count 100]
   if {![llength $path_ends]} break
   set round_swaps 0
+  set round_cells {}
   foreach path_end $path_ends {
     foreach pin [[$path_end path] pins] {
       set cell [get_cells -of_objects $pin]
@@ -46,9 +49,11 @@ for {set round 0} {$round < 4} {incr round} {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set clock_cell 1 }
       }
       if {$clock_cell} continue
+      if {[dict exists $round_cells [$inst getName]]} continue
       set faster [faster_master [[$inst getMaster] getName]]
       if {$faster eq "NULL" || $faster eq ""} continue
       $inst swapMaster $faster
+      dict set round_cells [$inst getName] 1
       incr round_swaps
     }
   }
