@@ -99,6 +99,7 @@ Each clock is defined at its port with no source latency, and the scan clocks
 have a 50% duty cycle (constraints/hsr_top_shift.sdc and
 constraints/hsr_top_capture.sdc). ``test_mode`` selects between the
 functional and the scan clocks in ``hsr_clock_mux``, one mux for each domain.
+A clock that the mode leaves unused may run or stop.
 Skew that the chip adds between the four scan copies at the pins is not
 modelled beyond the uncertainties above, so it must be covered by the hold
 slack in the results table.
@@ -425,7 +426,7 @@ the project's own checks passes, and nothing is pending.
      - source
    * - setup, func SS / TT / FF
      - +10.7 / +163.2 / +205.0 ps
-     - +23.8 / +210.7 / +245.4 ps
+     - +23.8 / +245.1 / +356.4 ps
      - sign-off slack, runs/hsr_release_run.rst
    * - setup, capture SS / shift SS
      - +13.4 / +87.3 ps

@@ -10,7 +10,8 @@ from. Every data port is synchronous to the clock named in its table. A
 transfer on a valid/ready stream takes place in a cycle in which both valid
 and ready are high at the rising edge. Once a sender raises valid it holds
 valid and data until the transfer takes place, and the unit does the same on
-its outputs.
+its outputs. The unit raises ``prim_ready`` whether or not ``prim_valid`` is
+high, so a sender may wait for it.
 
 Top ports
 ---------
@@ -121,6 +122,11 @@ down). Chain 32 holds the register domain's flops, and chains 33 to 35 the
 top's core flops, all on ``scan_clk0``. Each flop passes its scan input
 inverted, so a chain inverts when its length is odd. Lengths and order are
 in the scan chain description that the layout flow writes for each level.
+
+While ``scan_en`` is high the chip holds ``prim_valid`` and ``reg_req`` low,
+and the functional outputs are free. The state after a shift is that of the
+chains, so both resets are given after a shift before functional operation
+resumes.
 
 Primitive word
 --------------
@@ -276,10 +282,18 @@ that of view 1, whether or not the pixel-view is covered.
 The two output streams are independent. Backpressure on one never changes
 the content or order of the other, and the unit stalls input acceptance when
 either falls far enough behind. The order of transfers between the two
-streams is free. Both streams are fed by one read of the planes through
-buffers of six entries each, so a stream that is stopped holds the other
-within a few transfers. A host must not rely on one stream draining while
-the other is held.
+streams is free. Both streams are fed by one read of the planes, one pixel a
+cycle. The read stops while six pixels wait for the depth output register,
+or while six wait for the quad grouping. The grouping holds three more
+pixels and stops while six dispatch entries or end markers wait to be sent
+(one in the output register, four in the dispatch buffer and one in the quad
+record). A stopped depth stream therefore holds dispatch within 46
+transfers. A stopped dispatch stream holds depth once six entries or end
+markers wait and the nine pixels after the quad of the last one are read. A
+quad with nothing covered sends no entry, so over screen tiles with nothing
+covered depth makes up to 1,552 transfers (six screen tiles and 16 pixels)
+before it stops, or 1,545 when both streams start empty. A host must not
+rely on one stream draining while the other is held.
 
 Registers
 ---------
@@ -300,7 +314,10 @@ against the dispatch stream. The port is idle from the second rising edge of
 ``reg_clk`` after the edge at which ``reg_ack`` falls. A request made on an
 idle port is registered by the first rising edge of ``reg_clk`` at which
 ``reg_req`` is high, and the core takes it in the cycle that ends at the
-third rising edge of ``clk`` after that edge. This holds for ideal
+third rising edge of ``clk`` after that edge. The rule also applies to a
+request made after ``rst_n`` rises, and to one registered from the third
+rising edge of ``reg_clk`` after ``reg_rst_n`` rises once the core half of
+the handshake is idle. This holds for ideal
 synchronizers, as in simulation. In silicon the first synchronizer stage can
 add a cycle, and a host cannot know the cycle in any case, because the two
 clocks are asynchronous.
@@ -353,7 +370,9 @@ in the cycle in which it is accepted at ``prim_valid`` and ``prim_ready``,
 and carries them with it. A primitive accepted before ``reg_req`` of a write
 rises uses the old value. One accepted after ``reg_ack`` of the write is seen
 high uses the new value. For a primitive accepted between these two points
-the order is free. A read that overlaps a write from the same port cannot
+the order is free to a host. In simulation from release 1.1, the new value
+applies to primitives accepted after the cycle in which the core takes the
+write. A read that overlaps a write from the same port cannot
 occur, because the port carries one transfer at a time.
 
 Visible pixel-view count
@@ -375,9 +394,10 @@ many pixel-views of a frame were left visible.
   the read, which does not yet include an entry transferred in that cycle.
 * The count wraps modulo 2^32.
 
-For a frame total the host loads 0 before the frame's first primitive, and
-reads after the frame's last end marker has been transferred and before the
-next frame's first entry. A read while entries are being transferred returns
+For a frame total the host loads 0 before the frame's first primitive, reads
+after the frame's last end marker has been transferred, and holds the next
+frame's first primitive until that read and the next load of 0 are
+acknowledged. A read while entries are being transferred returns
 the count of a cycle that the host cannot know. A frame of two 3,000 x 3,000
 views is 188 x 188 screen tiles of at most 512 pixel-views, 18,096,128 in
 all, so a count loaded with 0 does not wrap within a frame.
@@ -407,40 +427,57 @@ Their clocks must run during reset.
 The core minimum covers two synchronizer stages, the spine stages that carry
 the reset to the tiles, and the tile pipeline whose tokens must be dropped
 before the control leaves reset. The register minimum covers two synchronizer
-stages and the handshake state behind them.
+stages and the handshake state behind them. A reset may fall again at any
+time after it rises. Each low time keeps its minimum, and what the ports do
+between the two is free.
 
 With ``test_mode`` at 1 the core and register domains run on ``scan_clk0``
 and tiles ``2k`` and ``2k + 1`` on ``scan_clk<k>``. ``clk`` and ``reg_clk``
-are then unused, every port is timed on ``scan_clk0``, and the reset minimums
-count ``scan_clk0`` cycles.
+are then unused, and every port is timed on ``scan_clk0``. With ``scan_en``
+low and the copies aligned, the unit works as in func on ``scan_clk0``, and
+every rule that counts ``clk`` or ``reg_clk`` edges, the reset minimums
+included, counts ``scan_clk0`` edges. A clock that the mode leaves unused may
+run or stop.
 
-A domain is in reset from the fourth rising edge of its clock after its
-reset input falls until the second rising edge after it rises. Its ports may
-accept again from then on, so a host can offer a transfer in the first cycle
-after the reset input rises. While the core is in reset ``prim_ready``,
-``disp_valid`` and ``depth_valid`` are low, and the unit starts in the first screen tile of a
+The flops of a domain take the reset at every rising edge of its clock from
+the third after its reset input falls through the second after it rises. The
+outputs show the reset in the sample at the fourth edge after the fall. A
+host can offer a transfer in the first cycle after the reset input rises. A
+register request can first be registered at the third edge after
+``reg_rst_n`` rises, and ``prim_ready`` is first high after the third edge
+after ``rst_n`` rises. A ``rst_n`` low for 16 cycles gives 16 cycles of
+reset, and 16 cycles of ``rst`` at the tiles.
+
+While the core is in reset ``prim_ready``, ``disp_valid`` and
+``depth_valid`` are low, and the unit starts in the first screen tile of a
 new sequence, with the next primitive treated as the first of a screen tile
-and the dispatch sequence at 0. While the register domain is in reset
+and the dispatch sequence at 0. A core reset releases the sender from
+holding ``prim_valid`` and ``prim_data``, and a primitive still offered after
+it is the first of a screen tile. While the register domain is in reset
 ``reg_ack`` is low.
 
 A core reset alone sets the registers to their reset values, and from
-release 1.1 it clears ``VISIBLE_COUNT``. A register transfer in progress
-during it is acknowledged after the core leaves reset, and a write in it then
-takes effect. The exception is a write that the core took just before the
-reset: its acknowledge crosses to the register clock in up to 3 ``reg_clk``
-cycles, and the reset clears the write. So a write whose ``reg_ack`` is seen
-high before ``rst_n`` rises, or within 3 ``reg_clk`` cycles after, can be
-cleared by that reset, and the host rewrites the registers after a core
-reset. A read whose request is registered while the core is in reset is
-taken as the core leaves reset, so it returns the reset values (stated from
-release 1.1).
+release 1.1 it clears ``VISIBLE_COUNT``. The core takes no register transfer
+while it is in reset. A transfer in progress that the core has not yet
+taken, its request registered before the reset or during it, is taken as the
+core leaves reset and acknowledged after that, so a write in it then takes
+effect and a read returns the reset values (stated from release 1.1). The
+reset keeps the acknowledge of a transfer that the core took before it, so
+that handshake completes normally, during the reset or after it. Such a read
+returns the values held in the cycle in which the core took it, and such a
+write is cleared by the reset. The acknowledge of a write taken just before
+the reset crosses to the register clock in up to 3 ``reg_clk`` cycles, so a
+write whose ``reg_ack`` is seen high before ``rst_n`` rises, or within 3
+``reg_clk`` cycles after, can be cleared by that reset, and the host rewrites
+the registers after a core reset.
 
 A register reset alone abandons a transfer in progress without an
 acknowledge. Whether its write takes effect is free. It leaves the core
 registers as they are, and from release 1.1 the count goes on counting
 through it. Once the register domain leaves reset, the next transfer starts
 only after the core half of the handshake has returned to idle, and it
-completes normally.
+completes normally. A ``reg_req`` still high when the register domain leaves
+reset starts a new transfer.
 
 Both resets together clear both halves, and the registers take their reset
 values, provided that ``rst_n`` rises no earlier than 4 ``clk`` cycles after

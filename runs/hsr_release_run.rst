@@ -136,10 +136,10 @@ checks, in ps. No endpoint misses, so every TNS is 0.
      - setup SS / TT / FF
      - hold SS / TT / FF
    * - tile, func
-     - +23.8 / +210.7 / +245.4
+     - +23.8 / +245.1 / +356.4
      - +21.4 / +12.7 / +4.5
    * - tile, shift
-     - +911.6 / +1,021.5 / +1,072.2
+     - +911.6 / +1,021.5 / +1,080.7
      - +21.4 / +12.7 / +4.5
    * - tile, capture
      - +399.9 / +637.8 / +764.8

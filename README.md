@@ -43,7 +43,7 @@ tile, the top's clock tree, the four IR maps) are of the same run.
 |---|---|---|---|
 | throughput | at least 1,931 pixel-views per 1,000 cycles | 1,976 | top sign-off, bench |
 | token latency | at most 12 cycles | 11 | tile sign-off, bench |
-| tile setup | no violation, 27 ps uncertainty | +23.8 ps func SS, +210.7 TT, +245.4 FF; capture SS +399.9, shift SS +911.6 | tile sign-off |
+| tile setup | no violation, 27 ps uncertainty | +23.8 ps func SS, +245.1 TT, +356.4 FF; capture SS +399.9, shift SS +911.6 | tile sign-off |
 | tile hold | 8 ps uncertainty | +4.5 ps at FF, +21.4 SS, +12.7 TT, every mode | tile sign-off |
 | top setup (estimate) | as the tile | +10.7 ps func SS, +163.2 TT, +205.0 FF; capture SS +13.4, shift SS +87.3 (output paths; register paths +820.5) | top sign-off |
 | top hold (estimate) | as the tile | +3.9 ps at FF, +24.6 SS, +11.0 TT, every mode | top sign-off |
