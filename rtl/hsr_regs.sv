@@ -13,6 +13,7 @@ module hsr_regs
 
   input  logic                clk,
   input  logic                rst,
+  input  logic                scan_en,        // assertion only
   output logic [OFFSET_W-1:0] view_offset0,
   output logic [OFFSET_W-1:0] view_offset1,
   output logic [FUNC_W-1:0]   depth_func,
@@ -156,6 +157,44 @@ module hsr_regs
   always_ff @(posedge clk) begin
     if (access) begin
       core_read_data <= read_value;
+    end
+  end
+
+  // READ DATA CHECK
+  // The register half loads reg_rdata before the request falls, so
+  // core_read_data must not change from the cycle in which the core takes a
+  // transfer until request_seen falls, whatever core reset comes between. A
+  // shift loads the chains' state, so the check holds only from a core reset
+  // until the next shift.
+  logic        read_check;
+  logic        read_held;
+  logic [31:0] held_read_data;
+
+  always_ff @(posedge clk) begin
+    if (scan_en) begin
+      read_check <= 1'b0;
+    end else if (rst) begin
+      read_check <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!request_seen) begin
+      read_held <= 1'b0;
+    end else if (access) begin
+      read_held <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (access && !read_held) begin
+      held_read_data <= read_value;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_check && !scan_en && read_held) begin
+      assert (core_read_data == held_read_data);
     end
   end
 

@@ -106,6 +106,7 @@ module hsr_top
     .reg_rdata     (reg_rdata),
     .clk           (core_clk),
     .rst           (core_rst),
+    .scan_en       (scan_en),
     .view_offset0  (view_offset0),
     .view_offset1  (view_offset1),
     .depth_func    (depth_func),
