@@ -93,7 +93,9 @@
       "+test=edges",
       "+test=capture",
       "+test=stalls",
-      "+test=count"
+      "+test=count",
+      "+test=read_sweep",
+      "+test=shift_resume"
     ]
   },
   "spec": "doc/interface.rst",

@@ -48,6 +48,22 @@ module hsr_top_tb;
   localparam int TAKE_EDGES      = 3;      // clk edges from the reg_clk edge that registers a request to the core taking it
   localparam int IDLE_EDGES      = 3;      // reg_clk edges of idle port before a timed access
 
+  // READ SWEEP
+  localparam logic [7:0]  CLEAR_DEPTH       = 8'h03;
+  localparam logic [31:0] HELD_CLEAR_DEPTH  = 32'h0000_0123;
+  localparam logic [31:0] RESET_CLEAR_DEPTH = 32'h00FF_FFFF;
+  localparam int          RESET_CYCLES      = 16;     // core reset minimum
+  localparam real         SWEEP_STEP        = 0.1;
+  localparam int          ONSET_EDGES       = 2;      // clk edges from rst_n low before the flops take the reset
+  localparam int          CLEARED_EDGES     = 4;      // clk edges from rst_n low until the core is in reset
+
+  // SHIFT
+  localparam int  SHIFT_STARTS     = 8;
+  localparam int  SHIFT_PERIODS    = 400;
+  localparam real SHIFT_STAGGER    = 0.625;
+  localparam int  TILE_PRIMITIVES  = 6;
+  localparam int  STOP_CYCLES      = 8;     // the copies stop 0 to 7 scan_clk0 cycles after the last primitive
+
   // PORTS
   logic         clk = 0;
   logic         rst_n = 1;
@@ -77,16 +93,19 @@ module hsr_top_tb;
   // The capture run stops clk and reg_clk at the ports and drives the bench clock on all four
   // scan clocks, aligned as in capture, so the unit moves only if test_mode selects them. The
   // register host and its monitor then run on the scan clock too, as the register domain does.
-  bit   capture = 0;
-  logic register_clock = 0;
-  logic port_clk;
-  logic port_reg_clk;
-  logic scan_clk;
+  // In shift the copies leave the bench clock and are driven staggered by scan_shift.
+  bit         capture = 0;
+  bit         shift = 0;
+  logic       register_clock = 0;
+  logic       port_clk;
+  logic       port_reg_clk;
+  logic [3:0] scan_clk;
+  logic [3:0] shift_clk = '0;
 
   assign reg_clk = capture ? clk : register_clock;
   assign port_clk = clk & ~capture;
   assign port_reg_clk = register_clock & ~capture;
-  assign scan_clk = clk & capture;
+  assign scan_clk = shift ? shift_clk : {4{clk & capture}};
 
   hsr_top dut (
     .clk         (port_clk),
@@ -110,10 +129,10 @@ module hsr_top_tb;
     .reg_rdata   (reg_rdata),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
-    .scan_clk0   (scan_clk),
-    .scan_clk1   (scan_clk),
-    .scan_clk2   (scan_clk),
-    .scan_clk3   (scan_clk),
+    .scan_clk0   (scan_clk[0]),
+    .scan_clk1   (scan_clk[1]),
+    .scan_clk2   (scan_clk[2]),
+    .scan_clk3   (scan_clk[3]),
     .scan_in     (scan_in),
     .scan_out    (scan_out)
   );
@@ -162,7 +181,7 @@ module hsr_top_tb;
     string name;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.8889;
-    if ($value$plusargs("test=%s", name) && name == "capture") begin
+    if ($value$plusargs("test=%s", name) && (name == "capture" || name == "shift_resume")) begin
       capture = 1;
       test_mode = 1;
       period_ns = SCAN_PERIOD;
@@ -1002,47 +1021,208 @@ module hsr_top_tb;
              length - 2, abandoned);
   endtask
 
-  // SEQUENCER
-  initial begin
-    int          pc;
-    bit          done;
+  // CORE RESET SWEPT ACROSS A READ
+  // A core reset alone starts at each step across a read of CLEAR_DEPTH, from the request until
+  // reg_ack rises. The core takes the read in the cycle that ends at the third clk edge after the
+  // reg_clk edge that registers it. A read taken before the reset can act must return the value
+  // held. The flops take the reset from the third clk edge after rst_n falls, so a read that
+  // would be taken there or later is taken as the core leaves reset and must return the reset
+  // value.
+  // No step is at a zero delay, for the reason given at shift_copy.
+  task automatic read_sweep();
+    realtime request_time, reset_time, span;
+    longint  registered_edges, reset_edges, take_edge;
+    int      steps, taken_held, taken_reset;
+    int      returned_held, returned_reset, wrong;
+    logic [31:0] expected;
+
+    both_reset(20, 5, '0);
+    register_write(CLEAR_DEPTH, HELD_CLEAR_DEPTH);
+    reg_wait_idle();
+    @(posedge reg_clk);
+    #(DRIVE_DELAY);
+    reg_transfer(0, CLEAR_DEPTH, 0);
+    if (!reg_acked || reg_result !== HELD_CLEAR_DEPTH)
+      fail($sformatf("read of %02h without a reset returned %08h", CLEAR_DEPTH, reg_result));
+    span = reg_ack_earliest - reg_request_time;
+    steps = int'(span / SWEEP_STEP) + 1;
+
+    for (int step = 0; step < steps; step++) begin
+      register_write(CLEAR_DEPTH, HELD_CLEAR_DEPTH);
+
+      // request registered clear of every clk edge
+      reg_wait_idle();
+      repeat (IDLE_EDGES) @(posedge reg_clk);
+      while (clk_edge_near($realtime + REG_PERIOD))
+        @(posedge reg_clk);
+      #(DRIVE_DELAY);
+      request_time = $realtime;
+      fork
+        reg_transfer(0, CLEAR_DEPTH, 0);
+        begin
+          @(posedge reg_clk);
+          registered_edges = cycle;
+        end
+      join_none
+
+      // rst_n falls clear of every clk edge, so the edge that samples it is known
+      reset_time = request_time + (step + 1) * SWEEP_STEP;
+      if (clk_edge_near(reset_time))
+        reset_time += 3 * EDGE_MARGIN;
+      #(reset_time - $realtime);
+      rst_n = 0;
+      reset_edges = cycle;
+      core_fall_time = $realtime;
+      core_reset_in_transfer = reg_busy;
+      #(RESET_CYCLES * period_ns);
+      rst_n = 1;
+      core_rise_time = $realtime;
+      while (reg_busy)
+        @(posedge clk);
+      repeat (CLEARED_EDGES) @(posedge clk);
+      if (!reg_acked)
+        fail($sformatf("read of %02h abandoned by a core reset %0.1f ns after its request", CLEAR_DEPTH,
+                       reset_time - request_time));
+
+      // outcome
+      take_edge = registered_edges + TAKE_EDGES;
+      if (reg_result === HELD_CLEAR_DEPTH)
+        returned_held++;
+      else if (reg_result === RESET_CLEAR_DEPTH)
+        returned_reset++;
+      else
+        fail($sformatf("read of %02h met by a core reset returned %08h, neither %08h nor the reset value %08h",
+                       CLEAR_DEPTH, reg_result, HELD_CLEAR_DEPTH, RESET_CLEAR_DEPTH));
+      if (take_edge <= reset_edges + ONSET_EDGES) begin
+        taken_held++;
+        expected = HELD_CLEAR_DEPTH;
+      end else begin
+        taken_reset++;
+        expected = RESET_CLEAR_DEPTH;
+      end
+      if (reg_result !== expected) begin
+        if (wrong == 0)
+          $display("read sweep: read of %02h taken at clk edge %0d returned %08h, expected %08h (request %0t, rst_n low %0t, first edge after it %0d)",
+                   CLEAR_DEPTH, take_edge, reg_result, expected, request_time, reset_time, reset_edges + 1);
+        wrong++;
+      end
+    end
+
+    $display("read sweep: %0d reads, core reset moved in %0.1f ns steps over %0.1f ns", steps, SWEEP_STEP, span);
+    $display("read sweep: %0d taken with %08h held, %0d taken as the core leaves reset", taken_held,
+             HELD_CLEAR_DEPTH, taken_reset);
+    $display("read sweep: %0d returned %08h, %0d returned the reset value %08h", returned_held, HELD_CLEAR_DEPTH,
+             returned_reset, RESET_CLEAR_DEPTH);
+    if (wrong > 0)
+      fail($sformatf("%0d of %0d reads met by a core reset did not return the value held in the cycle in which the core took them",
+                     wrong, steps));
+  endtask
+
+  // SHIFT WITH WORK IN FLIGHT
+  // A screen tile of full-tile primitives is still in the unit when the copies stop and the
+  // staggered shift starts. The scan chains are stitched after synthesis, so in RTL the shift
+  // only clocks the flops functionally with scan_en high and every clock gate open. What this
+  // shows on RTL is that the assertions hold off through the shift and that both resets bring
+  // the unit back, not that they clear a loaded chain state.
+  function automatic logic [351:0] full_tile_primitive(input logic [9:0] tag, input logic last,
+                                                       input logic [31:0] depth);
+    logic [351:0] word;
+    word = '0;
+    word[9:0] = tag;
+    word[10] = last;
+    for (int i = 0; i < 3; i++)
+      word[60 + 84 * i] = 1'b1;   // C = 1, A = B = 0
+    word[351:320] = depth;
+    return word;
+  endfunction
+
+  // Each copy drives the scan_in bits of its own chains just after its falling edge, half a
+  // period from the edge that samples them.
+  // Copy 0 starts without a delay statement, because Verilator passes a change made after a #0
+  // through continuous assignments only at the next event.
+  task automatic shift_copy(input int copy, input int periods);
+    if (copy > 0)
+      #(copy * SHIFT_STAGGER);
+    repeat (periods) begin
+      shift_clk[copy] = 1;
+      #(SCAN_PERIOD / 2.0);
+      shift_clk[copy] = 0;
+      #(DRIVE_DELAY);
+      scan_in[8 * copy +: 8] = 8'(random_next());
+      if (copy == 0)
+        scan_in[35:32] = 4'(random_next());
+      #(SCAN_PERIOD / 2.0 - DRIVE_DELAY);
+    end
+  endtask
+
+  task automatic scan_shift(input int periods);
+    // copies stopped low, then scan_en a full period ahead of the first shift edge
+    @(negedge clk);
+    shift = 1;
+    #(SCAN_PERIOD / 4.0);
+    scan_en = 1;
+    #(SCAN_PERIOD);
+
+    fork
+      shift_copy(0, periods);
+      shift_copy(1, periods);
+      shift_copy(2, periods);
+      shift_copy(3, periods);
+    join
+
+    // scan_en falls after the last edge of scan_clk3, and the first aligned edge comes a full
+    // period after both
+    scan_en = 0;
+    scan_in = '0;
+    #(SCAN_PERIOD);
+    @(negedge clk);
+    shift = 0;
+  endtask
+
+  task automatic shift_resume();
+    int resume;
+    int stop;
+
+    resume = -1;
+    for (int i = 0; i < COMMANDS && resume < 0; i++)
+      if (commands[i][383:376] == OP_BOTH_RESET)
+        resume = i;
+    if (resume < 0)
+      fail("capture vectors without both resets");
+
+    for (int start = 0; start < SHIFT_STARTS; start++) begin
+      wait_drained(dispatch_end, depth_end);
+      checking = 0;
+      reg_checking = 0;
+      for (int i = 0; i < TILE_PRIMITIVES; i++)
+        send_primitive(full_tile_primitive(10'(TILE_PRIMITIVES * start + i), i == TILE_PRIMITIVES - 1,
+                                           32'(32'h0100_0000 - 32'(i) * 32'h0001_0000)));
+      stop = int'(random_next() % STOP_CYCLES);
+      repeat (stop) @(posedge clk);
+      $display("shift start %0d: copies stopped %0d scan_clk0 cycles after the last primitive was accepted, at %0t",
+               start, stop, $realtime);
+      scan_shift(SHIFT_PERIODS);
+
+      // both resets, then the capture traffic checked against the model
+      run_commands(resume);
+    end
+    $display("shift resume: %0d starts of %0d shift periods each, every one followed by checked traffic", SHIFT_STARTS,
+             SHIFT_PERIODS);
+  endtask
+
+  // COMMAND LOOP
+  int workload_tiles;
+
+  task automatic run_commands(input int first);
+    int           pc;
+    bit           done;
     logic [383:0] command;
-    logic [7:0]  op;
-    logic [23:0] argument;
+    logic [7:0]   op;
+    logic [23:0]  argument;
     logic [351:0] data;
-    logic [31:0] seen;
-    bit          acked_before;
-    longint      cycles;
-    int          tiles;
+    bit           acked_before;
 
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
-    run_name = test_name == "random" ? $sformatf("random_seed%0d", seed) : test_name;
-    random_state = 32'h2545F491 ^ (32'(seed) * 32'h9E3779B9);
-    void'(random_next());
-
-    case (test_name)
-      "workload": begin ready_percent = 100; input_gaps = 0; end
-      "random":   begin ready_percent = 55;  input_gaps = 1; end
-      "resets":   begin ready_percent = 70;  input_gaps = 1; end
-      "capture":  begin ready_percent = 70;  input_gaps = 1; end
-      "stalls":   begin ready_percent = 60;  input_gaps = 1; long_stalls = 1; end
-      default:    begin ready_percent = 80;  input_gaps = 0; end
-    endcase
-
-    if (!$value$plusargs("cases=%s", cases))
-      cases = "tests/cases";
-    $readmemh({cases, "/", run_name, ".cmd"}, commands);
-    $readmemh({cases, "/", run_name, ".disp"}, expected_dispatch);
-    $readmemh({cases, "/", run_name, ".depth"}, expected_depth);
-    if (commands[0][383:376] == OP_END)
-      fail($sformatf("no commands read for run %s", run_name));
-
-    depth_mark_count[0] = -1;
-    depth_mark_count[1] = -1;
-    pc = 0;
+    pc = first;
     done = 0;
     while (!done) begin
       command  = commands[pc];
@@ -1133,10 +1313,53 @@ module hsr_top_tb;
 
       // throughput marks
       if (test_name == "workload" && depth_mark_count[1] < 0 && depth_end > 0) begin
-        tiles = depth_end / 256;
+        workload_tiles = depth_end / 256;
         depth_mark_count[0] = 2 * 256;
-        depth_mark_count[1] = tiles * 256;
+        depth_mark_count[1] = workload_tiles * 256;
       end
+    end
+  endtask
+
+  // SEQUENCER
+  initial begin
+    string  vectors;
+    longint cycles;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    run_name = test_name == "random" ? $sformatf("random_seed%0d", seed) : test_name;
+    random_state = 32'h2545F491 ^ (32'(seed) * 32'h9E3779B9);
+    void'(random_next());
+
+    case (test_name)
+      "workload": begin ready_percent = 100; input_gaps = 0; end
+      "random":   begin ready_percent = 55;  input_gaps = 1; end
+      "resets":   begin ready_percent = 70;  input_gaps = 1; end
+      "capture",
+      "shift_resume": begin ready_percent = 70;  input_gaps = 1; end
+      "stalls":   begin ready_percent = 60;  input_gaps = 1; long_stalls = 1; end
+      default:    begin ready_percent = 80;  input_gaps = 0; end
+    endcase
+
+    if (test_name == "read_sweep") begin
+      read_sweep();
+    end else begin
+      vectors = test_name == "shift_resume" ? "capture" : run_name;
+      if (!$value$plusargs("cases=%s", cases))
+        cases = "tests/cases";
+      $readmemh({cases, "/", vectors, ".cmd"}, commands);
+      $readmemh({cases, "/", vectors, ".disp"}, expected_dispatch);
+      $readmemh({cases, "/", vectors, ".depth"}, expected_depth);
+      if (commands[0][383:376] == OP_END)
+        fail($sformatf("no commands read for run %s", vectors));
+
+      depth_mark_count[0] = -1;
+      depth_mark_count[1] = -1;
+      run_commands(0);
+      if (test_name == "shift_resume")
+        shift_resume();
     end
 
     wait_drained(dispatch_end, depth_end);
@@ -1146,10 +1369,10 @@ module hsr_top_tb;
     // over the clk cycles from the last depth transfer of screen tile 2 to that of N.
     if (test_name == "workload") begin
       cycles = depth_mark_cycle[1] - depth_mark_cycle[0];
-      if (tiles < 10 || cycles <= 0)
+      if (workload_tiles < 10 || cycles <= 0)
         fail("workload too short to measure");
-      $display("FIGURE pixel_views_per_kcycle %0d", longint'(512 * (tiles - 2)) * 1000 / cycles);
-      $display("workload: %0d screen tiles, %0d cycles over screen tiles 3 to %0d", tiles, cycles, tiles);
+      $display("FIGURE pixel_views_per_kcycle %0d", longint'(512 * (workload_tiles - 2)) * 1000 / cycles);
+      $display("workload: %0d screen tiles, %0d cycles over screen tiles 3 to %0d", workload_tiles, cycles, workload_tiles);
     end
 
     if (long_stalls) begin
