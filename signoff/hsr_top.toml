@@ -34,9 +34,10 @@ from = ["u_regs.core_read_data"]
 to = ["u_regs.reg_rdata"]
 reason = "the core loads read data only in the cycle in which it raises acknowledge, and neither loads it again nor drops acknowledge, a core reset included, until the request falls, which follows the port taking it on the synchronized acknowledge"
 
+# Synthesis names the held write data after the output it also drives, count_value.
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.hold_data", "u_regs.hold_write"]
+from = ["u_regs.count_value", "u_regs.hold_write"]
 to = ["u_regs.clear_depth", "u_regs.depth_func", "u_regs.view_offset0", "u_regs.view_offset1", "u_visible_count.count"]
 reason = "write data and direction are held in the register domain while the request is up; the core loads them on the synchronized request"
 
