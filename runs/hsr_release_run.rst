@@ -127,7 +127,11 @@ Slack per mode and corner
 -------------------------
 
 Worst slack of sign-off's setup checks (register and output paths) and hold
-checks, in ps. No endpoint misses, so every TNS is 0.
+checks, in ps: the worse of each mode and corner's ``setup`` and
+``output_setup`` items in the run's report, where the slack table that the
+command prints gives register paths alone (the tile's func TT and FF read
++245.1 and +356.4 ps there, its shift FF +1,080.7 ps, and their output paths
++210.7, +245.4 and +1,072.2 ps). No endpoint misses, so every TNS is 0.
 
 .. list-table::
    :header-rows: 1
@@ -136,10 +140,10 @@ checks, in ps. No endpoint misses, so every TNS is 0.
      - setup SS / TT / FF
      - hold SS / TT / FF
    * - tile, func
-     - +23.8 / +245.1 / +356.4
+     - +23.8 / +210.7 / +245.4
      - +21.4 / +12.7 / +4.5
    * - tile, shift
-     - +911.6 / +1,021.5 / +1,080.7
+     - +911.6 / +1,021.5 / +1,072.2
      - +21.4 / +12.7 / +4.5
    * - tile, capture
      - +399.9 / +637.8 / +764.8
