@@ -276,8 +276,8 @@ and in the flow.
      - flow/hsr_top/balance_clocks.tcl moves the delay after the core and
        register muxes, and delays the register tree to the core tree's
        arrival (R6).
-     - Top clock tree stage, BALANCE lines (tiles 669.5 ps, core 676.5 ps,
-       register 676.5 ps at SS). Flat timing not run yet.
+     - Top clock tree stage, BALANCE lines (tiles 687.1 ps, core 688.3 ps,
+       register 680.5 ps at SS in the release 1.2 run). make flat-timing.
    * - L3
      - The top's flops sit about 680 ps down the tree to meet the tiles, and
        the port paths carry 5% OCV on all of it, without pessimism removal.
@@ -510,12 +510,14 @@ first one) is over its goal of 1,144, so the ECO is not signed off.
 Results so far
 --------------
 
-Figures for R6, R9, R10 and R12 are from the databases of earlier passes
-(runs/hsr_tile_rebuild.rst, runs/hsr_top_signoff.rst, runs/hsr_top_eco.rst);
-those for R11, R13 and L3 are from the release run, ``make signoff`` from an
-empty build folder (runs/hsr_release_run.rst).
-Top figures rest on the tile's views and the typical-only SRAM model, so they
-are estimates.
+Figures for R9 and R10, and the earlier readings in R12, are from the
+databases of earlier passes (runs/hsr_tile_rebuild.rst,
+runs/hsr_top_signoff.rst, runs/hsr_top_eco.rst). Those for R6, R11, R12 and
+L3 are from the release 1.2 run (runs/hsr_release_1_2_run.rst, "Release 1.2:
+the top laid out again"). R13 is the tile, which is unchanged, so its
+figures are from the release run, ``make signoff`` from an empty build
+folder (runs/hsr_release_run.rst). Top figures rest on the tile's views and
+the typical-only SRAM model, so they are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -526,7 +528,8 @@ are estimates.
      - result
    * - R6
      - Top sign-off, hold at FF in shift and capture
-     - Passes in every mode and corner after the ECO, worst +4.7 ps at FF.
+     - Passes in every mode and corner, worst +2.9 ps at FF in shift and
+       capture.
        The flat capture-mode misses on ``reg_req`` and ``scan_en`` into
        ``u_regs`` came from the flat session's port reference; with the
        top's own registers as reference, as in sign-off, they pass.
@@ -540,31 +543,33 @@ are estimates.
        input. Detailed route ended with no violation.
    * - R11
      - Flat timing (make flat-timing), physical report and top sign-off in
-       the release run (runs/hsr_release_run.rst)
-     - Flat timing passes in every mode at SS and FF: func SS +9.9 ps (the
-       top on the view +10.7 ps), capture SS +9.1 ps on ``scan_en`` into
-       tile 3 (view +13.4 ps), shift SS +68.3 ps, worst hold +3.5 ps at FF.
-       The tiles' flops lie -3.5 to -10.5 ps from the top's mean at SS and
-       +3.1 to +21.8 ps at FF, within the 25 ps window; the top's port skew
-       reads 18.7 ps at SS against 44.4 ps. Top sign-off: SIGNOFF PASS.
-       Closed.
+       the release 1.2 run
+     - Flat timing passes in every mode at SS and FF. At SS func reads
+       +1.8 ps into tile 7 (the top on the view +4.2 ps), capture +63.4 ps
+       on ``scan_en`` into tile 3 (view +72.7 ps) and shift +65.4 ps. The
+       worst hold is +3.4 ps at FF in capture. The top's port skew reads
+       22.2 ps at SS against 44.4 ps. The tiles' flops lie -8.8 to -1.1 ps
+       from the top's mean at SS, but +4.4 to +29.3 ps at FF, where tiles 2
+       and 3 (+28.8 and +29.3 ps) miss the 25 ps window. That miss is listed
+       in signoff/pending, so the top is not signed off. Open.
    * - R12
-     - Top sign-off IR, and in the release run (runs/hsr_release_run.rst)
-     - In the release run VDD 1.922% and VSS 1.439% against the top's 2.1%
-       share, worst at the plane ``u_plane_bank1_view1`` (VDD) and over
-       tile 7 (VSS). The first pass read 3.25% and 2.69%, the second 2.36%
-       on VDD: rows under the tiles' south edges had no strap vias, M5, M6
-       and M7 now run at half their former pitch, and the M8 straps over
-       the strip and the M9 straps over the die have twins, first added by
-       an ECO and now built by flow/hsr_top/pdn.tcl.
+     - Top sign-off IR in the release 1.2 run
+     - VDD 1.914% and VSS 1.439% against the top's 2.1% share, worst at
+       the plane ``u_plane_bank1_view1`` (VDD) and over tile 7 (VSS). The
+       first pass read 3.25% and 2.69%, the second 2.36% on VDD: rows
+       under the tiles' south edges had no strap vias, M5, M6 and M7 now run
+       at half their former pitch, and the M8 straps over the strip and the
+       M9 straps over the die have twins, first added by an ECO and now
+       built by flow/hsr_top/pdn.tcl.
    * - R13
      - Final tile of the release run, make physical-report
        (runs/hsr_release_run.rst)
      - 89.964 x 126.090 um (11,344 um2), aspect 1.402; 60.6% of the core in
        cells, 61.0% with taps, against 60% (-3/+5): passes. Closed.
    * - L3
-     - make physical-report and top sign-off in the release run
-     - The top's flops sit 627.2 / 675.9 / 736.9 ps down the ``clk`` tree at
-       SS (skew 109.6 ps), and each port path carries 5% OCV on that latency.
-       Sign-off passes with it (port skew 18.7 ps, func SS setup +10.7 ps).
+     - make physical-report and top sign-off in the release 1.2 run
+     - The top's flops sit 634.7 / 674.9 / 743.2 ps down the ``clk`` tree at
+       SS (skew 108.4 ps), and each port path carries 5% OCV on that latency.
+       Sign-off's slack and clocks checks pass with it (port skew 22.2 ps,
+       func SS setup +4.2 ps).
        The trunk was not shortened, so the latency itself is open.

@@ -27,7 +27,7 @@ Outline and pins
    * - outline
      - 208.170 x 578.880 um
      - 89.964 x 126.090 um
-     - runs/hsr_release_run.rst
+     - make physical-report, runs/hsr_release_1_2_run.rst
    * - signal routing
      - M1 to M7
      - M1 to M6
@@ -121,15 +121,15 @@ around the mean ("Sculpin-HSR plan", section Output timing).
    * - clock pin
      - min / mean / max, skew at SS
      - min / mean / max, skew at FF
-   * - ``hsr_top`` ``clk`` (3,698 registers)
-     - 627.2 / 675.9 / 736.9 ps, 109.6 ps
-     - 377.1 / 405.6 / 441.5 ps, 64.4 ps
-   * - ``hsr_top`` ``reg_clk`` (63 registers)
-     - 707.1 / 709.7 / 712.3 ps, 5.2 ps
-     - 424.2 / 426.4 / 428.4 ps, 4.2 ps
-   * - ``hsr_top`` ``scan_clk0`` in shift (3,761 registers)
-     - 648.9 / 699.1 / 788.4 ps, 139.5 ps
-     - 389.5 / 418.9 / 472.9 ps, 83.4 ps
+   * - ``hsr_top`` ``clk`` (3,738 registers)
+     - 634.7 / 674.9 / 743.2 ps, 108.4 ps
+     - 383.1 / 404.2 / 446.9 ps, 63.8 ps
+   * - ``hsr_top`` ``reg_clk`` (79 registers)
+     - 684.6 / 687.9 / 691.3 ps, 6.7 ps
+     - 410.8 / 413.4 / 416.0 ps, 5.2 ps
+   * - ``hsr_top`` ``scan_clk0`` in shift (3,817 registers)
+     - 651.5 / 692.9 / 759.9 ps, 108.4 ps
+     - 392.8 / 414.8 / 456.7 ps, 63.8 ps
    * - ``hsr_top`` ``scan_clk1`` to ``scan_clk3``
      - no register of the top, only tiles
      - no register of the top, only tiles
@@ -137,15 +137,19 @@ around the mean ("Sculpin-HSR plan", section Output timing).
      - 263.6 / 289.8 / 328.3 ps, 64.7 ps
      - 153.1 / 169.5 / 203.1 ps, 50.0 ps
 
-The figures are those of make physical-report in the release run
-(runs/hsr_release_run.rst), at the registers' clock pins from the block's
-clock pin. Skew is max minus min without derates. The spread of the top's
-``clk`` tree is partly on purpose, since useful skew sets some flops later
-(19 in the release run's ECO stage). Every tile's registers lie within
-25 ps of the top's mean in func: -3.5 to -10.5 ps at SS and +3.1 to +21.8 ps
-at FF.
-The register tree is delayed to the core tree's arrival, because both run on
+The figures are those of make physical-report in the release 1.2 run
+(runs/hsr_release_1_2_run.rst, "Release 1.2: the top laid out again"), at
+the registers' clock pins from the block's clock pin. Skew is max minus min
+without derates. The spread of the top's ``clk`` tree is partly on purpose,
+since useful skew sets some flops later (31 in that run's ECO stage). The
+register tree is delayed to the core tree's arrival, because both run on
 ``scan_clk0`` in the test modes.
+
+Every tile's registers must lie within 25 ps of the top's mean in func. At
+SS they lie 1.1 to 8.8 ps before it. At FF they lie 4.4 to 29.3 ps after
+it, and tiles 2 and 3 miss the window at +28.8 and +29.3 ps. That miss is
+listed in signoff/pending, and the top is not signed off until it is
+closed.
 
 Resets
 ------
@@ -306,11 +310,11 @@ The block has 36 chains, and no chain crosses between clock copies.
 
 Tiles ``2k`` and ``2k + 1`` shift on ``scan_clk<k>`` and the top's own chains
 on ``scan_clk0``, so the shift current is spread over four edges a period.
-Each tile chain holds 1,682 flops (runs/hsr_release_run.rst), and the top's
-chains are kept no longer than the tiles', so a load or unload takes 1,682
-shift cycles. Each flop passes its scan input inverted. The scan chain description
-of each level gives every chain's flops in order, its length, clock and
-inversion.
+Each tile chain holds 1,682 flops, and the top's own chains hold 79
+(chain 32, register domain) and 1,246 each (chains 33 to 35), so a load or
+unload takes 1,682 shift cycles (runs/hsr_release_1_2_run.rst). Each flop
+passes its scan input inverted. The scan chain description of each level
+gives every chain's flops in order, its length, clock and inversion.
 
 A pattern runs as follows:
 
@@ -412,10 +416,14 @@ with the tile drawing its own run's power.
 Results at hand-off
 -------------------
 
-Both levels give SIGNOFF PASS in the release run, ``make signoff`` from an
-empty build folder (runs/hsr_release_run.rst): the tile with 26 checks and
-the top with 28, and ``signoff run --release`` passes on both. Every one of
-the project's own checks passes, and nothing is pending.
+The figures below are those of the release 1.2 run, ``make signoff`` in a
+clean clone (runs/hsr_release_1_2_run.rst). The tile gives SIGNOFF PASS
+with 27 checks. The top gives SIGNOFF PASS with 28 checks under the current
+sign-off configuration, run again on the same layout. The top is still not
+signed off, because make physical-report misses the tile clock window at FF
+(section Insertion delay), and that miss is listed in signoff/pending. The
+other own checks pass: reset-sim, scan-sim, scan-capture-sim, shift-ir,
+flat-timing and ir-maps.
 
 .. list-table::
    :header-rows: 1
@@ -425,27 +433,35 @@ the project's own checks passes, and nothing is pending.
      - ``hsr_tile``
      - source
    * - setup, func SS / TT / FF
-     - +10.7 / +163.2 / +205.0 ps
-     - +23.8 / +245.1 / +356.4 ps
-     - sign-off slack, runs/hsr_release_run.rst
+     - +4.2 / +158.3 / +207.7 ps
+     - +23.8 / +210.7 / +245.4 ps
+     - sign-off slack
    * - setup, capture SS / shift SS
-     - +13.4 / +87.3 ps
+     - +72.7 / +79.2 ps
      - +399.9 / +911.6 ps
-     - as above
+     - sign-off slack
    * - hold, FF / SS / TT, every mode
-     - +3.9 / +24.6 / +11.0 ps
+     - +2.9 / +24.8 / +11.4 ps
      - +4.5 / +21.4 / +12.7 ps
-     - as above
+     - sign-off slack
    * - flat timing, worst setup SS / hold FF
-     - +9.1 ps (capture) / +3.5 ps
+     - +1.8 ps (func) / +3.4 ps (capture)
      -
      - make flat-timing
+   * - tile clock window (25 ps), func
+     - misses at FF on tiles 2 and 3 (section Insertion delay)
+     -
+     - make physical-report
+   * - SLVT share (at most 25%)
+     - 22.19%
+     - 21.65%
+     - make physical-report
    * - static IR, functional, VDD / VSS
-     - 1.922% / 1.439%
+     - 1.914% / 1.439%
      - 0.136% / 0.134%
      - sign-off ir, make ir-maps
    * - static IR, shift at 1.25 x, VDD / VSS
-     - 2.220% / 2.122%
+     - 2.201% / 2.123%
      - 0.173% / 0.207%
      - make shift-ir
    * - power, workload at TT
@@ -461,10 +477,11 @@ the project's own checks passes, and nothing is pending.
      -
      - make scan-capture-sim
 
-The top's power counts each tile at its own run's power and each plane at
-4 mW. Adding the two levels' worst drops rail by rail gives at most 2.058%
-in functional mode (VDD) and 2.393% in shift (VDD; VSS 2.329%), within 2.4%
-and 3.0%.
+Each setup figure is the worse of the register paths and the output paths
+of that mode and corner. The top's power counts each tile at its own run's
+power and each plane at 4 mW. Adding the two levels' worst drops rail by
+rail gives at most 2.050% in functional mode (VDD) and 2.374% in shift (VDD,
+and 2.330% on VSS), within 2.4% and 3.0%.
 The two worst nodes need not lie at the same place, so the true sums are no
 larger.
 
@@ -604,17 +621,20 @@ What the views rest on
 Known limits
 ------------
 
-* Flat capture setup at SS passes by 9.1 ps on ``scan_en`` into tile 3,
-  where the top on the tile's view reads +13.4 ps: the view's ``scan_en``
-  check assumes a 30 ps transition at the pin, and the top's tree gives
-  more (42.5 ps in runs/hsr_views.rst). A chip flow on the view should keep
-  that margin on ``scan_en``.
-* The top's registers sit about 676 ps down its ``clk`` tree at SS, and each
+* Flat timing reads setup into the tiles worse than the top does on the
+  tile's views. The worst flat path at SS, from ``u_spine/tile_rst`` into
+  tile 7 in func, has 2.4 ps less than in the top's sign-off, and capture
+  at SS reads +63.4 ps on ``scan_en`` into tile 3 where the view gives
+  +72.7 ps. The view's ``scan_en`` check assumes a 30 ps transition at the
+  pin, and the top's tree gives more (42.5 ps in runs/hsr_views.rst). A chip
+  flow on the views should keep that margin into the tiles.
+* The top's registers sit about 675 ps down its ``clk`` tree at SS, and each
   port path carries 5% OCV on that latency. The trunk was not shortened.
 * The shift-to-capture sequence passes in simulation on the netlists of the
-  release run. The faulty order fails on tiles 6 and 7 and on 2 of the 71
-  core flops fed from ``scan_clk3`` flops, and nowhere else.
+  release 1.2 run. The faulty order fails on tiles 6 and 7 and on 2 of the
+  71 core flops fed from ``scan_clk3`` flops, and nowhere else.
 * No sequence is specified for changing ``test_mode``. It is held static in
   each mode and is never timed.
-* Figures in the tables above that name records of earlier passes are of
-  those databases; runs/hsr_release_run.rst gives the release run's.
+* Figures above that name records of earlier passes are of those
+  databases. runs/hsr_release_1_2_run.rst gives those of the current
+  layout, with the tile's unchanged from runs/hsr_release_run.rst.

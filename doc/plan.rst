@@ -717,12 +717,14 @@ gets a row for it.
 As built
 --------
 
-The planned figures above are replaced here by those of the release run,
-``make signoff`` from an empty build folder (runs/hsr_release_run.rst). The
-derivations are those that flow/hsr_tile/floorplan.tcl and
-flow/hsr_top/floorplan.tcl compute from synthesis. Top figures rest on the
-tile's views and the typical-only fakeram7_256x34 model, so they are
-estimates.
+The planned figures above are replaced here by measured ones. The top's
+come from the release 1.2 run (runs/hsr_release_1_2_run.rst, "Release 1.2:
+the top laid out again"). The tile is unchanged, so its figures are those of
+the release run, ``make signoff`` from an empty build folder
+(runs/hsr_release_run.rst). The derivations are those that
+flow/hsr_tile/floorplan.tcl and flow/hsr_top/floorplan.tcl compute from
+synthesis. Top figures rest on the tile's views and the typical-only
+fakeram7_256x34 model, so they are estimates.
 
 Tile outline
 ~~~~~~~~~~~~
@@ -751,12 +753,12 @@ Die
 * Height: the south strip is set by the planes. Each plane is 8.93 x 42 um,
   and 1.08 um below, 2 um of halo on each side and a 12 um band above for the
   spine and control make 59.08 um, 59.13 um on the row grid. The top's own
-  cells at synthesis (2,704 um2) at 60% with 30% for scan and repair would
+  cells at synthesis (2,775 um2) at 60% with 30% for scan and repair would
   need less. Four tile rows of 126.090 um, three row channels of 4.05 um and
   the 1.08 um gap at the top edge add 517.59 um, so the core is 576.72 um and
   the die 578.880 um tall.
 * The die is 208.170 x 578.880 um, 120,505 um2, against the goal of at most
-  131,000 um2. The top's own logic holds 27,196 cells with 4,288 um2 of cell
+  131,000 um2. The top's own logic holds 27,782 cells with 4,367 um2 of cell
   area beside 92,249 um2 of tiles and planes.
 
 Clocking
@@ -764,11 +766,18 @@ Clocking
 
 The tile's registers sit 280.4 ps on average behind its ``clk`` pin at SS
 (168.1 ps at FF), with a tree of 263.6 to 328.3 ps. The top reaches the
-eight tile pins at 385.0 to 392.1 ps at SS, so their registers arrive 3.5
-to 10.5 ps before the mean of the top's own registers (675.9 ps), within the
-25 ps window. At FF they are 3.1 to 21.8 ps
-late. The top's own registers run from 627.2 to 736.9 ps at SS; the spread
-is partly useful skew. ``reg_clk`` reaches its 63 registers at 709.7 ps on
+eight tile pins at 385.7 to 393.4 ps at SS, so their registers arrive 1.1
+to 8.8 ps before the mean of the top's own registers (674.9 ps), within the
+25 ps window. At FF the pins are reached at 240.5 to 265.4 ps, and the
+registers arrive 4.4 to 29.3 ps after the mean (404.2 ps). Tiles 2 and 3
+(+28.8 and +29.3 ps) are outside the window at FF, so the top is not signed
+off on that check, and the miss is listed in signoff/pending. The clock
+branches of tiles 0 and 1 and of tiles 4 and 5 each carry five delay
+buffers, which balance them at SS against the long-wire branches of the
+upper pairs. That balance does not hold at FF.
+
+The top's own registers run from 634.7 to 743.2 ps at SS, and the spread is
+partly useful skew. ``reg_clk`` reaches its 79 registers at 687.9 ps on
 average, delayed to the core tree's arrival, since both run on
 ``scan_clk0`` in the test modes (make physical-report).
 
@@ -781,10 +790,10 @@ Power
 * Top: M5 and M6 at 2.7 um (M5 at 1.08 um over each plane), M7 at 5.4 um
   landing on the tiles' M6, M8 and M9 in pairs three to a bump pitch, each
   M8 strap over the south strip and each M9 strap with a twin of its net.
-  Worst static drop 1.922% (VDD, at plane ``u_plane_bank1_view1``) in
-  functional mode at 175.3 mW, and 2.220% at 1.25 times the shift power.
-* The two levels' worst drops add to at most 2.058% in functional mode and
-  2.393% in shift, within 2.4% and 3.0%.
+  Worst static drop 1.914% (VDD, at plane ``u_plane_bank1_view1``) in
+  functional mode at 175.3 mW, and 2.201% at 1.25 times the shift power.
+* The two levels' worst drops add to at most 2.050% in functional mode and
+  2.374% in shift, within 2.4% and 3.0%.
 
 Sizes
 ~~~~~
@@ -798,37 +807,35 @@ Sizes
      - block
    * - cells after synthesis
      - 42,637
-     - 19,573
-     - 360,669
+     - 20,113
+     - 361,209
    * - registers
      - 6,728
-     - 3,761
-     - 57,585
+     - 3,817
+     - 57,641
    * - placed cells
      - 46,217
-     - 27,196
-     - 396,932
+     - 27,782
+     - 397,518
    * - cell area
      - 6,591.5 um2
-     - 4,288.1 um2
-     - 57,020 um2
+     - 4,366.5 um2
+     - 57,098 um2
 
 The block column is eight tiles and the top's own logic. Placed cells count
 what sign-off counts in each layout.
 
-Release 1.1
------------
+Visible pixel-view count
+------------------------
 
-Release 1.1 adds the visible pixel-view count (Interface, Visible pixel-view
-count) as a functional ECO on release 1.0's routed top. ``hsr_visible_count``
-sits in the core domain beside the resolver's dispatch register, in the east
-of the south strip, and reads the registered ``disp_valid`` and
+``hsr_visible_count`` keeps the visible pixel-view count (Interface, Visible
+pixel-view count). It sits in the core domain beside ``hsr_regs`` in the
+centre of the south strip, and reads the registered ``disp_valid`` and
 ``disp_data`` and the port ``disp_ready``. Its 32 count flops are
-``disp_ready`` port registers: ``disp_ready`` only selects between a base
+``disp_ready`` port registers. ``disp_ready`` only selects between a base
 (the count, or the written value on a load) and that base plus the entry's
 mask population, both built from flops, so that only three gates follow it
-ahead of the count flops. That path has not yet been timed on routed wires. ``hsr_regs`` decodes 0x04, and ``hold_data``, ``core_read_data``
-and ``reg_rdata`` gain bits 31 to 24. The patched top synthesizes to 20,157
-cells, 572 more than release 1.0. The ECO keeps every released cell and
-routes only the nets whose pins change; its state is in the run record
-(Release 1.1: visible pixel-view count by ECO).
+ahead of the count flops. In the top's sign-off that path has +85.2 ps of
+setup slack at SS (an estimate, like every top figure). ``hsr_regs`` decodes
+0x04, and ``hold_data``, ``core_read_data`` and ``reg_rdata`` carry all 32
+bits. Its cells are part of the top's own logic in the Sizes table.
