@@ -336,3 +336,12 @@ fakeram7_256x34 model, so they are estimates.
      - 0 router violations, DRC clean
      - 4,374
      - Release 1.1: visible pixel-view count by ECO (hsr_top_visible_count_eco.rst)
+   * - top, release 1.2: ``make signoff`` of commit ``402ecb5`` (tile stages built at ``abd5e2b``), top sign-off again at ``63965d7``
+     - GDS; tile SIGNOFF PASS; top SIGNOFF PASS (28 checks) after the crossing entry named the held data as synthesized; own check physical-report FAIL (tile clock window at FF, tiles 2 and 3)
+     - +4.2
+     - 0
+     - +2.9
+     - 0
+     - 0 router violations, DRC clean
+     - 4,367
+     - Release 1.2: the top laid out again (hsr_release_1_2_run.rst)
