@@ -110,21 +110,17 @@ proc balance_subtrees {net_name} {
   }
 }
 
-# Delays the whole tree at its root until its flops come within half a buffer of the target.
-proc delay_root {net_name pins target} {
+# Delays the whole tree at its root until its flops come within a fraction of a step of the
+# target, in the steps given (see DELAY LINES below). Returns the flops' arrival and the number of
+# buffers of each master added.
+proc delay_root {net_name pins target steps} {
   set block [ord::get_db_block]
-  set added 0
-  while {1} {
-    estimate_parasitics -placement
-    set arrival [mean_arrival $pins]
-    if {$target - $arrival < 12 || $added >= 40} break
-    set net [$block findNet $net_name]
-    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    delay_loads $net $loads ${net_name}_delay$added
-    incr added
-  }
-  puts [format "BALANCE %s: %d buffers, flops at %.1f ps against %.1f ps" $net_name $added $arrival $target]
-  return $arrival
+  set net [$block findNet $net_name]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set counts [delay_until $net $loads $pins $target ${net_name}_delay $steps]
+  set arrival [pins_mean $pins]
+  puts [format "BALANCE %s: %s, flops at %.1f ps against %.1f ps" $net_name $counts $arrival $target]
+  return [list $arrival $counts]
 }
 
 # Register clock pins of one clock, macros apart
@@ -171,10 +167,12 @@ proc pins_mean {pins} {
 }
 
 # Delays one load of a net until the pins arrive within a fraction of a step of the target. Each
-# buffer goes in next to the driver, ahead of those already added.
-proc delay_until {net loads pins target name} {
+# buffer goes in next to the driver, ahead of those already added. Steps are master, threshold
+# (ps short of the target that calls for one more) and most buffers; returns each master's count.
+proc delay_until {net loads pins target name steps} {
   set added 0
-  foreach {master threshold most} {BUFx12_ASAP7_75t_L 18 20 BUFx4_ASAP7_75t_L 7 3} {
+  set counts {}
+  foreach {master threshold most} $steps {
     set count 0
     while {$target - [pins_mean $pins] >= $threshold && $count < $most} {
       set buffer [driver_of [delay_loads $net $loads ${name}_$added $master]]
@@ -182,9 +180,25 @@ proc delay_until {net loads pins target name} {
       incr added
       incr count
     }
+    dict set counts $master $count
   }
-  return $added
+  return $counts
 }
+
+# DELAY LINES
+# The balance is measured at SS, and a delay line keeps it at FF only if it scales between the
+# corners as the branches it matches do. The branches to the upper tile pairs run 250 um up the
+# channel through four long-wire repeaters, and wire delay does not scale: in the layout of
+# release 1.2, balanced at SS within -8.8 to -1.1 ps, the tiles' flops came 4.4 to 29.3 ps after
+# the top's at FF, the upper pairs' latest, where the delay lines at the roots were LVT BUFx12
+# (23.5 ps at SS and 14.2 at FF, the same ratio as the top's tree). An SLVT BUFx12 in the same
+# line gives 20.3 and 13.5 ps: measured on that layout, the 14 core-root buffers in SLVT moved the
+# top's flops 44.6 ps earlier at SS and 9.7 at FF. A line of SLVT that restores the SS delay thus
+# ends about 1.3 ps later at FF per buffer, about 20 ps over the core root, which brings the
+# upper pairs back into the window; the pairs' own lines are SLVT for the same reason, so that
+# the lower pairs follow. The register root gets as many SLVT buffers as the core root and LVT
+# for the rest, so that the two roots keep at FF the relation that LVT lines gave them.
+set line_steps {BUFx12_ASAP7_75t_SL 18 40 BUFx4_ASAP7_75t_SL 7 3}
 
 set pairs {}
 foreach inst [$block getInsts] {
@@ -218,8 +232,8 @@ dict for {mux_name pins} $pairs { set latest [expr {max($latest, [pins_mean $pin
 set index 0
 dict for {mux_name pins} $pairs {
   set input [dict get $clock_inputs $mux_name]
-  set added [delay_until [$input getNet] [list $input] $pins $latest tile_clk_delay$index]
-  puts [format "BALANCE tile pair at %s: %d buffers, pins at %.1f ps against %.1f ps" $mux_name $added [pins_mean $pins] $latest]
+  set counts [delay_until [$input getNet] [list $input] $pins $latest tile_clk_delay$index $line_steps]
+  puts [format "BALANCE tile pair at %s: %s, pins at %.1f ps against %.1f ps" $mux_name $counts [pins_mean $pins] $latest]
   incr index
 }
 unset_case_analysis [get_ports test_mode]
@@ -234,7 +248,9 @@ estimate_parasitics -placement
 set tile_pins [concat {*}[dict values $pairs]]
 set tiles [expr {[mean_arrival $tile_pins] + [tile_insertion $::tile_views/hsr_tile_ss.insertion]}]
 puts [format "BALANCE tile clk pins at %.1f ps, tile flops at %.1f ps" [mean_arrival $tile_pins] $tiles]
-set core [delay_root core_clk [flop_clock_pins clk] $tiles]
-delay_root register_clk [flop_clock_pins reg_clk] $core
+lassign [delay_root core_clk [flop_clock_pins clk] $tiles $line_steps] core core_counts
+set slvt [expr {[dict get $core_counts BUFx12_ASAP7_75t_SL] + [dict get $core_counts BUFx4_ASAP7_75t_SL]}]
+delay_root register_clk [flop_clock_pins reg_clk] $core \
+  [list BUFx12_ASAP7_75t_SL 18 $slvt BUFx12_ASAP7_75t_L 18 40 BUFx4_ASAP7_75t_L 7 3]
 
 unset_case_analysis [get_ports test_mode]
