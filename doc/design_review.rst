@@ -277,7 +277,8 @@ and in the flow.
        register muxes, and delays the register tree to the core tree's
        arrival (R6).
      - Top clock tree stage, BALANCE lines (tiles 687.1 ps, core 688.3 ps,
-       register 680.5 ps at SS in the release 1.2 run). make flat-timing.
+       register 679.1 ps at SS in the release 1.3 run, tiles 690.3 ps,
+       core 684.4 ps). make flat-timing.
    * - L3
      - The top's flops sit about 680 ps down the tree to meet the tiles, and
        the port paths carry 5% OCV on all of it, without pessimism removal.
@@ -513,8 +514,8 @@ Results so far
 Figures for R9 and R10, and the earlier readings in R12, are from the
 databases of earlier passes (runs/hsr_tile_rebuild.rst,
 runs/hsr_top_signoff.rst, runs/hsr_top_eco.rst). Those for R6, R11, R12 and
-L3 are from the release 1.2 run (runs/hsr_release_1_2_run.rst, "Release 1.2:
-the top laid out again"). R13 is the tile, which is unchanged, so its
+L3 are from the release 1.3 run (runs/hsr_release_1_3_run.rst, "Release 1.3:
+the top's clock balanced at both corners"). R13 is the tile, which is unchanged, so its
 figures are from the release run, ``make signoff`` from an empty build
 folder (runs/hsr_release_run.rst). Top figures rest on the tile's views and
 the typical-only SRAM model, so they are estimates.
@@ -543,18 +544,21 @@ the typical-only SRAM model, so they are estimates.
        input. Detailed route ended with no violation.
    * - R11
      - Flat timing (make flat-timing), physical report and top sign-off in
-       the release 1.2 run
-     - Flat timing passes in every mode at SS and FF. At SS func reads
-       +1.8 ps into tile 7 (the top on the view +4.2 ps), capture +63.4 ps
-       on ``scan_en`` into tile 3 (view +72.7 ps) and shift +65.4 ps. The
-       worst hold is +3.4 ps at FF in capture. The top's port skew reads
-       22.2 ps at SS against 44.4 ps. The tiles' flops lie -8.8 to -1.1 ps
-       from the top's mean at SS, but +4.4 to +29.3 ps at FF, where tiles 2
-       and 3 (+28.8 and +29.3 ps) miss the 25 ps window. That miss is listed
-       in signoff/pending, so the top is not signed off. Open.
+       the release 1.3 run
+     - The tiles' flops lie -15.0 to +0.5 ps from the top's mean at SS and
+       -9.1 to +3.1 ps at FF, within the 25 ps window, since the balance's
+       delay lines are SLVT (release 1.2, with LVT lines: +4.4 to +29.3 ps
+       at FF, tiles 2 and 3 over). The top's port skew reads 18.1 ps at SS
+       against 44.4 ps. Flat timing passes in every case but one: at SS
+       func reads +8.4 ps from tile 3's drain (the top on the view +10.9
+       ps), capture +65.0 ps on ``scan_en`` into tile 3 (view +71.7 ps) and
+       shift +67.2 ps; in capture at FF, hold on tile 5's ``drain_data[28]``
+       into ``u_drain`` reads -1.4 ps flat against +6.4 ps on the views.
+       That miss is listed in signoff/pending, so the top is not signed
+       off. Open.
    * - R12
-     - Top sign-off IR in the release 1.2 run
-     - VDD 1.914% and VSS 1.439% against the top's 2.1% share, worst at
+     - Top sign-off IR in the release 1.3 run
+     - VDD 1.915% and VSS 1.439% against the top's 2.1% share, worst at
        the plane ``u_plane_bank1_view1`` (VDD) and over tile 7 (VSS). The
        first pass read 3.25% and 2.69%, the second 2.36% on VDD: rows
        under the tiles' south edges had no strap vias, M5, M6 and M7 now run
@@ -567,9 +571,9 @@ the typical-only SRAM model, so they are estimates.
      - 89.964 x 126.090 um (11,344 um2), aspect 1.402; 60.6% of the core in
        cells, 61.0% with taps, against 60% (-3/+5): passes. Closed.
    * - L3
-     - make physical-report and top sign-off in the release 1.2 run
-     - The top's flops sit 634.7 / 674.9 / 743.2 ps down the ``clk`` tree at
-       SS (skew 108.4 ps), and each port path carries 5% OCV on that latency.
-       Sign-off's slack and clocks checks pass with it (port skew 22.2 ps,
-       func SS setup +4.2 ps).
+     - make physical-report and top sign-off in the release 1.3 run
+     - The top's flops sit 634.0 / 682.9 / 751.0 ps down the ``clk`` tree at
+       SS (skew 117.1 ps), and each port path carries 5% OCV on that latency.
+       Sign-off's slack and clocks checks pass with it (port skew 18.1 ps,
+       func SS setup +10.9 ps).
        The trunk was not shortened, so the latency itself is open.

@@ -122,14 +122,14 @@ around the mean ("Sculpin-HSR plan", section Output timing).
      - min / mean / max, skew at SS
      - min / mean / max, skew at FF
    * - ``hsr_top`` ``clk`` (3,738 registers)
-     - 634.7 / 674.9 / 743.2 ps, 108.4 ps
-     - 383.1 / 404.2 / 446.9 ps, 63.8 ps
+     - 634.0 / 682.9 / 751.0 ps, 117.1 ps
+     - 400.8 / 429.9 / 468.7 ps, 67.9 ps
    * - ``hsr_top`` ``reg_clk`` (79 registers)
-     - 684.6 / 687.9 / 691.3 ps, 6.7 ps
-     - 410.8 / 413.4 / 416.0 ps, 5.2 ps
+     - 682.8 / 686.1 / 690.3 ps, 7.5 ps
+     - 429.1 / 431.7 / 435.1 ps, 6.0 ps
    * - ``hsr_top`` ``scan_clk0`` in shift (3,817 registers)
-     - 651.5 / 692.9 / 759.9 ps, 108.4 ps
-     - 392.8 / 414.8 / 456.7 ps, 63.8 ps
+     - 653.9 / 704.0 / 771.0 ps, 117.1 ps
+     - 412.2 / 441.9 / 480.1 ps, 67.9 ps
    * - ``hsr_top`` ``scan_clk1`` to ``scan_clk3``
      - no register of the top, only tiles
      - no register of the top, only tiles
@@ -137,19 +137,19 @@ around the mean ("Sculpin-HSR plan", section Output timing).
      - 263.6 / 289.8 / 328.3 ps, 64.7 ps
      - 153.1 / 169.5 / 203.1 ps, 50.0 ps
 
-The figures are those of make physical-report in the release 1.2 run
-(runs/hsr_release_1_2_run.rst, "Release 1.2: the top laid out again"), at
+The figures are those of make physical-report in the release 1.3 run
+(runs/hsr_release_1_3_run.rst, "Release 1.3: the top's clock balanced at both corners"), at
 the registers' clock pins from the block's clock pin. Skew is max minus min
 without derates. The spread of the top's ``clk`` tree is partly on purpose,
-since useful skew sets some flops later (31 in that run's ECO stage). The
+since useful skew sets some flops later (21 in that run's ECO stage). The
 register tree is delayed to the core tree's arrival, because both run on
 ``scan_clk0`` in the test modes.
 
-Every tile's registers must lie within 25 ps of the top's mean in func. At
-SS they lie 1.1 to 8.8 ps before it. At FF they lie 4.4 to 29.3 ps after
-it, and tiles 2 and 3 miss the window at +28.8 and +29.3 ps. That miss is
-listed in signoff/pending, and the top is not signed off until it is
-closed.
+Every tile's registers must lie within 25 ps of the top's mean in func, at
+SS and at FF. At SS they lie 15.0 ps before it to 0.5 ps after it, and at
+FF 9.1 ps before it to 3.1 ps after it. The delay lines that balance the
+tile pairs and the top's roots are SLVT, which scales between the corners
+as the wire-heavy branches to the upper tile pairs do.
 
 Resets
 ------
@@ -416,14 +416,15 @@ with the tile drawing its own run's power.
 Results at hand-off
 -------------------
 
-The figures below are those of the release 1.2 run, ``make signoff`` in a
-clean clone (runs/hsr_release_1_2_run.rst). The tile gives SIGNOFF PASS
-with 27 checks. The top gives SIGNOFF PASS with 28 checks under the current
-sign-off configuration, run again on the same layout. The top is still not
-signed off, because make physical-report misses the tile clock window at FF
-(section Insertion delay), and that miss is listed in signoff/pending. The
-other own checks pass: reset-sim, scan-sim, scan-capture-sim, shift-ir,
-flat-timing and ir-maps.
+The top's figures below are those of the release 1.3 run, ``make
+own-checks`` at commit ``04ee0a6`` (runs/hsr_release_1_3_run.rst), and the
+tile's those of release 1.2's ``make signoff`` (runs/hsr_release_1_2_run.rst),
+since the tile has not changed. The tile gives SIGNOFF PASS with 27 checks
+and the top SIGNOFF PASS with 29. reset-sim, scan-sim, scan-capture-sim,
+physical-report (the tile clock window included, section Insertion delay),
+shift-ir and ir-maps pass. flat-timing fails on one hold path in capture at
+FF (-1.4 ps, below), which is listed in signoff/pending, so the top is not
+signed off until it is closed.
 
 .. list-table::
    :header-rows: 1
@@ -433,39 +434,40 @@ flat-timing and ir-maps.
      - ``hsr_tile``
      - source
    * - setup, func SS / TT / FF
-     - +4.2 / +158.3 / +207.7 ps
+     - +10.9 / +149.2 / +190.6 ps
      - +23.8 / +210.7 / +245.4 ps
      - sign-off slack
    * - setup, capture SS / shift SS
-     - +72.7 / +79.2 ps
+     - +71.7 / +74.6 ps
      - +399.9 / +911.6 ps
      - sign-off slack
    * - hold, FF / SS / TT, every mode
-     - +2.9 / +24.8 / +11.4 ps
+     - +6.4 / +28.6 / +15.9 ps
      - +4.5 / +21.4 / +12.7 ps
      - sign-off slack
    * - flat timing, worst setup SS / hold FF
-     - +1.8 ps (func) / +3.4 ps (capture)
+     - +8.4 ps (func) / **-1.4 ps** (capture, tile 5's ``drain_data[28]``
+       into ``u_drain``; +6.4 ps on the views)
      -
      - make flat-timing
    * - tile clock window (25 ps), func
-     - misses at FF on tiles 2 and 3 (section Insertion delay)
+     - -15.0 to +0.5 ps at SS, -9.1 to +3.1 ps at FF (section Insertion delay)
      -
      - make physical-report
    * - SLVT share (at most 25%)
-     - 22.19%
+     - 22.31%
      - 21.65%
      - make physical-report
    * - static IR, functional, VDD / VSS
-     - 1.914% / 1.439%
+     - 1.915% / 1.439%
      - 0.136% / 0.134%
      - sign-off ir, make ir-maps
    * - static IR, shift at 1.25 x, VDD / VSS
-     - 2.201% / 2.123%
+     - 2.202% / 2.123%
      - 0.173% / 0.207%
      - make shift-ir
    * - power, workload at TT
-     - 175.3 mW
+     - 175.4 mW
      - 16.64 mW
      - sign-off power
    * - scan shift simulation
@@ -480,7 +482,7 @@ flat-timing and ir-maps.
 Each setup figure is the worse of the register paths and the output paths
 of that mode and corner. The top's power counts each tile at its own run's
 power and each plane at 4 mW. Adding the two levels' worst drops rail by
-rail gives at most 2.050% in functional mode (VDD) and 2.374% in shift (VDD,
+rail gives at most 2.051% in functional mode (VDD) and 2.375% in shift (VDD,
 and 2.330% on VSS), within 2.4% and 3.0%.
 The two worst nodes need not lie at the same place, so the true sums are no
 larger.
@@ -621,20 +623,20 @@ What the views rest on
 Known limits
 ------------
 
-* Flat timing reads setup into the tiles worse than the top does on the
-  tile's views. The worst flat path at SS, from ``u_spine/tile_rst`` into
-  tile 7 in func, has 2.4 ps less than in the top's sign-off, and capture
-  at SS reads +63.4 ps on ``scan_en`` into tile 3 where the view gives
-  +72.7 ps. The view's ``scan_en`` check assumes a 30 ps transition at the
+* Flat timing reads setup across the tiles' edges worse than the top does
+  on the tile's views. The worst flat path at SS, from tile 3's drain into
+  ``u_drain`` in func, has 2.5 ps less than the top on the views (+8.4
+  against +10.9 ps), and capture at SS reads +65.0 ps on ``scan_en`` into
+  tile 3 where the view gives +71.7 ps. The view's ``scan_en`` check assumes a 30 ps transition at the
   pin, and the top's tree gives more (42.5 ps in runs/hsr_views.rst). A chip
   flow on the views should keep that margin into the tiles.
-* The top's registers sit about 675 ps down its ``clk`` tree at SS, and each
+* The top's registers sit about 683 ps down its ``clk`` tree at SS, and each
   port path carries 5% OCV on that latency. The trunk was not shortened.
 * The shift-to-capture sequence passes in simulation on the netlists of the
-  release 1.2 run. The faulty order fails on tiles 6 and 7 and on 2 of the
+  release 1.3 run. The faulty order fails on tiles 6 and 7 and on 2 of the
   71 core flops fed from ``scan_clk3`` flops, and nowhere else.
 * No sequence is specified for changing ``test_mode``. It is held static in
   each mode and is never timed.
 * Figures above that name records of earlier passes are of those
-  databases. runs/hsr_release_1_2_run.rst gives those of the current
+  databases. runs/hsr_release_1_3_run.rst gives those of the current
   layout, with the tile's unchanged from runs/hsr_release_run.rst.

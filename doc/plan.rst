@@ -718,8 +718,8 @@ As built
 --------
 
 The planned figures above are replaced here by measured ones. The top's
-come from the release 1.2 run (runs/hsr_release_1_2_run.rst, "Release 1.2:
-the top laid out again"). The tile is unchanged, so its figures are those of
+come from the release 1.3 run (runs/hsr_release_1_3_run.rst, "Release 1.3:
+the top's clock balanced at both corners"). The tile is unchanged, so its figures are those of
 the release run, ``make signoff`` from an empty build folder
 (runs/hsr_release_run.rst). The derivations are those that
 flow/hsr_tile/floorplan.tcl and flow/hsr_top/floorplan.tcl compute from
@@ -758,7 +758,7 @@ Die
   the 1.08 um gap at the top edge add 517.59 um, so the core is 576.72 um and
   the die 578.880 um tall.
 * The die is 208.170 x 578.880 um, 120,505 um2, against the goal of at most
-  131,000 um2. The top's own logic holds 27,782 cells with 4,367 um2 of cell
+  131,000 um2. The top's own logic holds 27,806 cells with 4,369 um2 of cell
   area beside 92,249 um2 of tiles and planes.
 
 Clocking
@@ -766,18 +766,21 @@ Clocking
 
 The tile's registers sit 280.4 ps on average behind its ``clk`` pin at SS
 (168.1 ps at FF), with a tree of 263.6 to 328.3 ps. The top reaches the
-eight tile pins at 385.7 to 393.4 ps at SS, so their registers arrive 1.1
-to 8.8 ps before the mean of the top's own registers (674.9 ps), within the
-25 ps window. At FF the pins are reached at 240.5 to 265.4 ps, and the
-registers arrive 4.4 to 29.3 ps after the mean (404.2 ps). Tiles 2 and 3
-(+28.8 and +29.3 ps) are outside the window at FF, so the top is not signed
-off on that check, and the miss is listed in signoff/pending. The clock
-branches of tiles 0 and 1 and of tiles 4 and 5 each carry five delay
-buffers, which balance them at SS against the long-wire branches of the
-upper pairs. That balance does not hold at FF.
+eight tile pins at 387.5 to 403.0 ps at SS, so their registers arrive 15.0
+ps before to 0.5 ps after the mean of the top's own registers (682.9 ps),
+within the 25 ps window. At FF the pins are reached at 252.7 to 264.9 ps,
+and the registers arrive 9.1 ps before to 3.1 ps after the mean (429.9 ps),
+also within it. The clock branches of tiles 0 and 1 and of tiles 4 and 5
+each carry a delay line (five SLVT BUFx12 and one SLVT BUFx4) that balances
+them at SS against the long-wire branches of the upper pairs; the roots of
+the top's core and register trees carry delay lines too (16 SLVT BUFx12 on
+the core root; 16 SLVT and 10 LVT on the register root). The wire of the
+upper branches does not scale between corners, and an SLVT line scales
+less than an LVT one, so the balance made at SS holds at FF: with LVT
+lines, release 1.2's layout had the upper tiles up to 29.3 ps late at FF.
 
-The top's own registers run from 634.7 to 743.2 ps at SS, and the spread is
-partly useful skew. ``reg_clk`` reaches its 79 registers at 687.9 ps on
+The top's own registers run from 634.0 to 751.0 ps at SS, and the spread is
+partly useful skew. ``reg_clk`` reaches its 79 registers at 686.1 ps on
 average, delayed to the core tree's arrival, since both run on
 ``scan_clk0`` in the test modes (make physical-report).
 
@@ -790,10 +793,10 @@ Power
 * Top: M5 and M6 at 2.7 um (M5 at 1.08 um over each plane), M7 at 5.4 um
   landing on the tiles' M6, M8 and M9 in pairs three to a bump pitch, each
   M8 strap over the south strip and each M9 strap with a twin of its net.
-  Worst static drop 1.914% (VDD, at plane ``u_plane_bank1_view1``) in
-  functional mode at 175.3 mW, and 2.201% at 1.25 times the shift power.
-* The two levels' worst drops add to at most 2.050% in functional mode and
-  2.374% in shift, within 2.4% and 3.0%.
+  Worst static drop 1.915% (VDD, at plane ``u_plane_bank1_view1``) in
+  functional mode at 175.4 mW, and 2.202% at 1.25 times the shift power.
+* The two levels' worst drops add to at most 2.051% in functional mode and
+  2.375% in shift, within 2.4% and 3.0%.
 
 Sizes
 ~~~~~
@@ -815,12 +818,12 @@ Sizes
      - 57,641
    * - placed cells
      - 46,217
-     - 27,782
-     - 397,518
+     - 27,806
+     - 397,542
    * - cell area
      - 6,591.5 um2
-     - 4,366.5 um2
-     - 57,098 um2
+     - 4,369.1 um2
+     - 57,101 um2
 
 The block column is eight tiles and the top's own logic. Placed cells count
 what sign-off counts in each layout.

@@ -345,3 +345,12 @@ fakeram7_256x34 model, so they are estimates.
      - 0 router violations, DRC clean
      - 4,367
      - Release 1.2: the top laid out again (hsr_release_1_2_run.rst)
+   * - top, release 1.3: ``make top-gds`` and ``make own-checks`` of commit ``04ee0a6`` (the top from its tree, SLVT delay lines)
+     - GDS; top SIGNOFF PASS (29 checks); tile clock window met; own check flat-timing FAIL (hold -1.4 ps flat in capture at FF, tile 5 into ``u_drain``)
+     - +10.9
+     - 0
+     - +6.4
+     - 0
+     - 0 router violations, DRC clean
+     - 4,369
+     - Release 1.3: the top's clock balanced at both corners (hsr_release_1_3_run.rst)

@@ -13,19 +13,19 @@ hsr_tile,synth_cells,42637
 hsr_tile,timed_endpoints,47612
 hsr_tile,wire_length_um,239937
 hsr_top,bench_pixel_views_per_kcycle,1976
-hsr_top,cell_area_um2,4366.51
+hsr_top,cell_area_um2,4369.07
 hsr_top,core_area_um2,118810
 hsr_top,die_area_um2,120505
 hsr_top,excepted_endpoints,2175
 hsr_top,exceptions,17
-hsr_top,hold_slack_ns,0.002856
+hsr_top,hold_slack_ns,0.006422
 hsr_top,max_delays_ns,3.3889
 hsr_top,period_ns,0.8889
-hsr_top,power_mw,175.316
-hsr_top,setup_slack_ns,0.004169
+hsr_top,power_mw,175.418
+hsr_top,setup_slack_ns,0.010891
 hsr_top,synth_cells,20113
 hsr_top,timed_endpoints,34959
-hsr_top,wire_length_um,468240
+hsr_top,wire_length_um,468251
 hsr_top_visible_count,bench_pixel_views_per_kcycle,1976
 hsr_top_visible_count,cell_area_um2,4374.2
 hsr_top_visible_count,core_area_um2,118810

@@ -12,31 +12,32 @@ at 1.125 GHz.
 
 ![Routed top](runs/hsr_top_route.png)
 
-Release 1.2 is the current design: the top laid out again from sources that
-carry the visible pixel-view count (register 0x04 `VISIBLE_COUNT`, specified
-in release 1.1) and the mend of a register read met by a core reset, on
-release 1.0's unchanged tile. `make signoff` of commit `402ecb5` built the
-top to GDS (the tile's stages had been built from an empty build folder at
-`abd5e2b`, whose tile inputs are the same) and gave SIGNOFF PASS on the tile
-(27 checks). The top's sign-off in that run failed only on crossings, whose
-entry named the held write data by its RTL name; with the entry naming it
-as synthesis does, `signoff run --record` on the same layout at commit
-`63965d7` gave SIGNOFF PASS with 28 checks. Every own check passes but one:
-make physical-report puts tiles 2 and 3 +28.8 and +29.3 ps after the top's
-`clk` mean at FF, against a window of 25 ps, so **the top is not signed
-off**; signoff/pending lists the miss. Top figures rest on Liberty views of
-the tile and on the typical-only fakeram7_256x34 model, so they are
-estimates. The run is recorded in runs/hsr_release_1_2_run.rst.
+Release 1.3 is the current design: release 1.2's sources and tile, with
+the top laid out again from its clock tree stage, where the delay lines that
+balance the tiles against the top's own flops are now SLVT so that the
+balance made at SS holds at FF. `make top-gds` and `make own-checks` at
+commit `04ee0a6` built the top from its tree to GDS and gave SIGNOFF PASS
+on the top (29 checks); the tile is release
+1.0's (built at `abd5e2b`) and its sign-off is release 1.2's, SIGNOFF PASS
+with 27 checks in `make signoff` of `402ecb5`, since no tile input changed.
+The tile clock window that release 1.2 missed at FF is met: the tiles'
+flops lie -9.1 to +3.1 ps from the top's `clk` mean at FF and -15.0 to +0.5
+ps at SS, against 25 ps. One own check fails: make flat-timing reads -1.4
+ps of hold in capture at FF on tile 5's drain into the top, where the top
+on the tile's views reads +6.4 ps, so **the top is not signed off**;
+signoff/pending lists the miss. Top figures rest on Liberty views of the tile and
+on the typical-only fakeram7_256x34 model, so they are estimates. The run
+is recorded in runs/hsr_release_1_3_run.rst.
 
 ## Targets and results
 
-Every figure below is release 1.2's, from its run (runs/hsr_release_1_2_run.rst):
-the tile's sign-off and the own checks in `make signoff` of commit `402ecb5`,
-the top's sign-off at `63965d7` on the same layout. The tile is release
-1.0's and its figures are unchanged. runs/signoff.csv holds the figures that
-`signoff run --record` wrote. The pictures in runs/ (routed top and tile,
-the top's clock tree, the four IR maps) are of the same run; the tile's
-are of the same tile.
+Every figure below is release 1.3's, from its run
+(runs/hsr_release_1_3_run.rst): the top's sign-off and the own checks in
+`make own-checks` at commit `04ee0a6`. The tile's figures are release 1.0's
+tile, signed off in release 1.2's `make signoff` of `402ecb5`.
+runs/signoff.csv holds the figures that `signoff run --record` wrote. The
+pictures in runs/ (routed top and tile, the top's clock tree, the four IR
+maps) are of the same runs.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -44,19 +45,19 @@ are of the same tile.
 | token latency | at most 12 cycles | 11 | tile sign-off, bench |
 | tile setup | no violation, 27 ps uncertainty | +23.8 ps func SS; TT +210.7 (output paths; register paths +245.1), FF +245.4 (register +356.4); capture SS +399.9, shift SS +911.6 | tile sign-off |
 | tile hold | 8 ps uncertainty | +4.5 ps at FF, +21.4 SS, +12.7 TT, every mode | tile sign-off |
-| top setup (estimate) | as the tile | +4.2 ps func SS, +158.3 TT, +207.7 FF; capture SS +72.7, shift SS +79.2 | top sign-off |
-| top hold (estimate) | as the tile | +4.3 ps func FF, +2.9 shift and capture FF; +24.8 SS, +11.4 TT | top sign-off |
+| top setup (estimate) | as the tile | +10.9 ps func SS, +149.2 TT, +190.6 FF; capture SS +71.7, shift SS +74.6 | top sign-off |
+| top hold (estimate) | as the tile | +8.5 ps func FF, +6.4 capture FF, +6.8 shift FF; +28.6 SS, +15.9 TT | top sign-off |
 | TNS | 0 | 0 in every mode and corner at both levels | sign-off slack |
-| slew | 0.32 ns | tile 0.243 ns, top 0.308 ns at SS | sign-off electrical |
-| flat timing | | every mode at SS and FF passes: func SS setup +1.8 ps flat (the top on the tile's view +4.2), capture SS +63.4 (view +72.7), shift SS +65.4 (view +79.2); worst hold +3.4 ps at FF (capture, tile 5 into the drain), +3.5 in func (inside tile 3) | make flat-timing |
-| static IR, functional | top 2.1%, tile 0.3% at 1 x | tile VDD 0.136%, VSS 0.134%; top VDD 1.914%, VSS 1.439% (estimate) | sign-off ir |
-| static IR, shift | top 2.625%, tile 0.375% at 1.25 x shift | tile VDD 0.173%, VSS 0.207%; top VDD 2.201%, VSS 2.123% (estimate) | make shift-ir |
-| power (TT, workload) | | tile 16.64 mW, top 175.3 mW (estimate) | sign-off power |
+| slew | 0.32 ns | tile 0.243 ns, top 0.314 ns at SS | sign-off electrical |
+| flat timing | | **fails** in capture at FF: hold -1.4 ps flat on tile 5 `drain_data[28]` into `u_drain` (the top on the tile's views +6.4); every other case passes: func SS setup +8.4 ps flat (view +10.9), capture SS +65.0 (view +71.7), shift SS +67.2 (view +74.6); hold at FF +3.2 func (inside tile 4), +6.8 shift | make flat-timing |
+| static IR, functional | top 2.1%, tile 0.3% at 1 x | tile VDD 0.136%, VSS 0.134%; top VDD 1.915%, VSS 1.439% (estimate) | sign-off ir |
+| static IR, shift | top 2.625%, tile 0.375% at 1.25 x shift | tile VDD 0.173%, VSS 0.207%; top VDD 2.202%, VSS 2.123% (estimate) | make shift-ir |
+| power (TT, workload) | | tile 16.64 mW, top 175.4 mW (estimate) | sign-off power |
 | tile outline | aspect 1.4 at 60%, at most 12,400 um2 | 89.964 x 126.090 um (11,344 um2), aspect 1.402; 60.6% cells, 61.0% with taps | make physical-report |
 | die | at most 131,000 um2 | 208.170 x 578.880 um (120,505 um2) | top sign-off |
-| SLVT share | at most 25% | tile 21.65%, top 22.19% | make physical-report |
-| tile clock window | tiles' flops within 25 ps of the top's (func) | **missed**: -8.8 to -1.1 ps at SS; +4.4 to +29.3 ps at FF, tiles 2 and 3 at +28.8 and +29.3 | make physical-report |
-| top insertion and skew, clk | | 634.7 / 674.9 / 743.2 ps, skew 108.4 ps at SS; 383.1 / 404.2 / 446.9 ps, 63.8 ps at FF; port skew 22.2 ps at SS against 44.4 | make physical-report, top sign-off |
+| SLVT share | at most 25% | tile 21.65%, top 22.31% | make physical-report |
+| tile clock window | tiles' flops within 25 ps of the top's (func) | -15.0 to +0.5 ps at SS, -9.1 to +3.1 ps at FF | make physical-report |
+| top insertion and skew, clk | | 634.0 / 682.9 / 751.0 ps, skew 117.1 ps at SS; 400.8 / 429.9 / 468.7 ps, 67.9 ps at FF; port skew 18.1 ps at SS against 44.4 | make physical-report, top sign-off |
 | tile insertion and skew, clk | | 263.6 / 289.8 / 328.3 ps, skew 64.7 ps at SS; 153.1 / 169.5 / 203.1 ps, 50.0 ps at FF | make physical-report |
 | scan balance | within 5% | 1,682 flops on each tile chain; top chains 79, 1,246, 1,246, 1,246 | make physical-report |
 | scan shift and S4 | | every chain of both levels flushes; the good shift-to-capture sequence has 0 mismatches, the faulty one fails on tiles 6 and 7 | make scan-sim, scan-capture-sim |
@@ -64,6 +65,15 @@ are of the same tile.
 | mutants | | tile 29 of 30 caught (see "Closed and open"), top 30 of 30 (one set aside by the command) | sign-off mutants |
 
 ## Closed and open
+
+Closed in release 1.3 (runs/hsr_release_1_3_run.rst):
+- The tile clock window (L3, R11) holds at both corners. The branches to
+  the upper tile pairs carry wire delay, which does not scale between
+  corners, so LVT delay lines balanced at SS left tiles 2 and 3 +28.8 and
+  +29.3 ps after the top's flops at FF in release 1.2. The balance
+  (flow/hsr_top/balance_clocks.tcl) now builds its delay lines in SLVT,
+  which scales less: -9.1 to +3.1 ps at FF, -15.0 to +0.5 ps at SS. Its
+  row in signoff/pending is gone.
 
 Closed in release 1.2 (runs/hsr_release_1_2_run.rst):
 - A register read met by a core reset returns the value that the core took,
@@ -106,26 +116,37 @@ runs/hsr_top_window.rst, runs/hsr_release_run.rst):
 - Each own check (reset-sim, the floorplan rules, scan-sim, physical-report,
   shift-ir, flat-timing) is seen to fail on a bad input: a `[[fault]]` in its
   level's configuration plants a patch or a damaged built file, and the
-  command counts it caught (runs/hsr_own_check_faults.rst). The five tile faults were caught in a whole `signoff run --release` of the tile in release 1.0 (SIGNOFF PASS, 29 checks), and the top's flat-timing fault in a whole `signoff run --release` of the top in release 1.0's layout (SIGNOFF PASS, 31 checks, at `d1f25cb`). On release 1.2's layout the top's `--release` run had not finished when this was written.
+  command counts it caught (runs/hsr_own_check_faults.rst). The five tile faults were caught in a whole `signoff run --release` of the tile in release 1.0 (SIGNOFF PASS, 29 checks), and the top's flat-timing fault in a whole `signoff run --release` of the top in release 1.0's layout (SIGNOFF PASS, 31 checks, at `d1f25cb`). On release 1.2's layout the top's `--release` run did not finish before that session ended; on release 1.3's, see its section.
 
 Open:
-- The tile clock window (L3, R11) misses at FF on the new top: tiles 2 and
-  3 lie +28.8 and +29.3 ps after the top's `clk` mean, against 25 ps, while
-  every tile is within -8.8 to -1.1 ps at SS. The tile branches are balanced
-  at SS only; a swap of copy 1's three LVT clock buffers to SLVT, tried on a
-  copy, meets the window at FF by 0.4 ps but moves those tiles 13.5 ps
-  earlier at SS, and was not applied. Listed in signoff/pending; the top is
-  not signed off until a clock stage balances the branches at both corners.
-- Setup margins are thin: +4.2 ps on `tile_rst` into tile 7 at SS in
-  sign-off, +1.8 ps on the same path in flat timing.
+- Flat timing fails on one hold path in capture at FF: tile 5's
+  `drain_data[28]` into `u_drain/drain_word[28]` reads -1.4 ps flat, +6.4
+  ps in sign-off on the tile's views. The SLVT line at the core root comes
+  after the core clock mux, so in the test modes it sets the top's flops
+  later at FF (capture mean 416.3 ps, release 1.2 390.3) while the tiles
+  take their scan clocks without a line. Why flat timing reads 7.8 ps less
+  than the views there was not traced. Listed in signoff/pending; the top
+  is not signed off until it is closed, which needs a hold cell on that
+  input (or a larger hold margin on tile outputs) and the top's sign-off and
+  checks again.
+- Setup margins are still small: +10.9 ps at SS in sign-off (tile 3's
+  drain into the top), +8.4 ps on the same path in flat timing.
+- With Verilator's random reset, the flags that gate the RTL assertions
+  (`hsr_ctrl`, `hsr_prim_in`, `hsr_regs`) can start armed before the first
+  core reset; the project's simulations start at zero (Verilator) or X
+  (Icarus), where they do not. Not mended.
+- Gate-level simulation of the bench's `shift_resume` test was not run; in
+  RTL the chains do not exist, so the test shows the assertions' gating,
+  not recovery from a loaded chain state.
 - Release 1.1's ECO (see its section) is not signed off: its goal on nets
-  rerouted read 1,196 against at most 1,144. Release 1.2 carries the same
-  count in a new layout instead.
-- The top's trunk was not shortened (L3): the top's flops sit about 675 ps
+  rerouted read 1,196 against at most 1,144. Releases 1.2 and 1.3 carry the
+  same count in a new layout instead.
+- The top's trunk was not shortened (L3): the top's flops sit about 683 ps
   down the tree at SS, and each port path carries 5% OCV on that latency.
 - A make signoff from an empty folder wrote the tile views twice, with the
-  same content, in release 1.0's run; release 1.2's run started with the
-  tile built and wrote them once.
+  same content, in release 1.0's run; release 1.3's run started with the
+  tile built and wrote them once; the abstract and the SS view came out
+  the same, so the top's synthesis to placement did not run again.
 - The top's figures rest on the typical-only fakeram7_256x34 model, and the
   top's GDS holds the planes as empty cells.
 
@@ -161,7 +182,19 @@ the build and CI; they run at commit `abd5e2b`, where `make eco-top` and
 Release 1.2 lays the top out again from sources that carry release 1.1's
 patches (rtl/hsr_visible_count.sv, the 32-bit register port, the model and
 the count test) and the mends listed under "Closed and open". The tile is
-release 1.0's. `make signoff` of `402ecb5` and the top's sign-off at `63965d7` are described at the head of this file and in runs/hsr_release_1_2_run.rst; `make handoff` at `63965d7` on the same build folder wrote and read back the views of both levels (HANDOFF PASS), after the top's passing sign-off run had been copied from its own `--out` to build/signoff/hsr_top, where the hand-off reads it. It is not tagged, since the top is not signed off.
+release 1.0's. `make signoff` of `402ecb5` and the top's sign-off at `63965d7` are described at the head of this file and in runs/hsr_release_1_2_run.rst; `make handoff` at `63965d7` on the same build folder wrote and read back the views of both levels (HANDOFF PASS), after the top's passing sign-off run had been copied from its own `--out` to build/signoff/hsr_top, where the hand-off reads it. It was not tagged, since the top was not signed off: make physical-report
+missed the tile clock window at FF.
+
+## Release 1.3
+
+Release 1.3 is release 1.2 with the top laid out again from its clock tree
+stage (6_cts to 11_vt); the only changed input is
+flow/hsr_top/balance_clocks.tcl (commit `04ee0a6`), whose delay lines are
+now SLVT. `make top-gds` and `make own-checks` at `04ee0a6` are described
+at the head of this file and in runs/hsr_release_1_3_run.rst.`make handoff` on the same build folder wrote and read back
+the views of both levels (HANDOFF PASS). The top's `signoff run --release`
+(its own `--out`, commit `d385586`) had not finished when this was written.
+It is not tagged, since the top is not signed off.
 
 ## Tools and test
 
@@ -185,7 +218,8 @@ scan-sim (scan chain description and shift simulation), scan-capture-sim
 flat-timing and ir-maps. A failing check does not stop the others, and
 make's status reports it. In release 1.2's run the top took about two hours
 from its views to GDS on 15 cores, beside the tile's sign-off, and the
-checks about fifty minutes; the tile takes about an hour to GDS. `make
+checks about fifty minutes; in release 1.3's, 2 h 20 min from the tile views
+to GDS and 1 h 20 min for the checks; the tile takes about an hour to GDS. `make
 handoff` then writes the views of both levels into build/handoff/ with a
 manifest and reads each back. Stages can be run alone, from `make
 tile-synth` to `make tile-gds` (and `make tile-eco`) and `make top-views` to
