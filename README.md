@@ -182,7 +182,7 @@ the build and CI; they run at commit `abd5e2b`, where `make eco-top` and
 Release 1.2 lays the top out again from sources that carry release 1.1's
 patches (rtl/hsr_visible_count.sv, the 32-bit register port, the model and
 the count test) and the mends listed under "Closed and open". The tile is
-release 1.0's. `make signoff` of `402ecb5` and the top's sign-off at `63965d7` are described at the head of this file and in runs/hsr_release_1_2_run.rst; `make handoff` at `63965d7` on the same build folder wrote and read back the views of both levels (HANDOFF PASS), after the top's passing sign-off run had been copied from its own `--out` to build/signoff/hsr_top, where the hand-off reads it. It was not tagged, since the top was not signed off: make physical-report
+release 1.0's. `make signoff` of `402ecb5` and the top's sign-off at `63965d7` are described in runs/hsr_release_1_2_run.rst; `make handoff` at `63965d7` on the same build folder wrote and read back the views of both levels (HANDOFF PASS), after the top's passing sign-off run had been copied from its own `--out` to build/signoff/hsr_top, where the hand-off reads it. It was not tagged, since the top was not signed off: make physical-report
 missed the tile clock window at FF.
 
 ## Release 1.3
@@ -191,7 +191,7 @@ Release 1.3 is release 1.2 with the top laid out again from its clock tree
 stage (6_cts to 11_vt); the only changed input is
 flow/hsr_top/balance_clocks.tcl (commit `04ee0a6`), whose delay lines are
 now SLVT. `make top-gds` and `make own-checks` at `04ee0a6` are described
-at the head of this file and in runs/hsr_release_1_3_run.rst.`make handoff` on the same build folder wrote and read back
+at the head of this file and in runs/hsr_release_1_3_run.rst. `make handoff` on the same build folder wrote and read back
 the views of both levels (HANDOFF PASS). The top's `signoff run --release`
 (its own `--out`, commit `d385586`) had not finished when this was written.
 It is not tagged, since the top is not signed off.
