@@ -89,7 +89,7 @@ How it ran
    * - top ``signoff run --release`` in a clean clone, with its own
        ``--out``
      - ``d385586``
-     - 00:05, not finished when this record was written
+     - 00:05 to 02:05
    * - ``make handoff``, with this record's documents and the pending row
        not yet committed
      - ``d385586``
@@ -126,10 +126,17 @@ Verdicts
 
   SIGNOFF PASS hsr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record   (make own-checks, 04ee0a6)
   SIGNOFF PASS hsr_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, record   (release 1.2, 402ecb5)
-  (top signoff run --release: not finished when this record was written)
+  SIGNOFF FAIL hsr_top (not signed off): 29 passed; failed: faults; not applicable: lock, frozen, antenna, rebuilt   (--release, d385586)
   HANDOFF PASS: hsr_tile, hsr_top   (make handoff, d385586)
 
-The top's run counts 29 checks where release 1.2's clone run counted 28:
+The release run failed only on faults: its planted flat-timing fault
+(``flat_timing_spine_cap``) needs make flat-timing to pass on the clean
+copy first, and it fails there on the capture hold at FF described below
+("the command fails without the fault: make: *** [Makefile:219:
+flat-timing] Error 1"). Every other check passed, as in the record run;
+lock is not applicable in a clone.
+
+The top's record run counts 29 checks where release 1.2's clone run counted 28:
 in the project's own checkout the lock check has the locked copy to compare
 with, and passes.
 

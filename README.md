@@ -193,7 +193,9 @@ flow/hsr_top/balance_clocks.tcl (commit `04ee0a6`), whose delay lines are
 now SLVT. `make top-gds` and `make own-checks` at `04ee0a6` are described
 at the head of this file and in runs/hsr_release_1_3_run.rst. `make handoff` on the same build folder wrote and read back
 the views of both levels (HANDOFF PASS). The top's `signoff run --release`
-(its own `--out`, commit `d385586`) had not finished when this was written.
+(a clean clone at `d385586`, its own `--out`) gave SIGNOFF FAIL on faults
+alone: the planted flat-timing fault needs flat timing to pass on the clean
+copy first, and it fails there on the capture hold at FF.
 It is not tagged, since the top is not signed off.
 
 ## Tools and test
