@@ -60,6 +60,101 @@ for {set round 0} {$round < 4} {incr round} {
   puts "SWAP round $round: [llength $path_ends] paths, $round_swaps cells"
   if {!$round_swaps} break
 }
+
+# HOLD AT THE TILE OUTPUTS
+# A tile view has one clock-to-output arc an output, which write_timing_model takes from the
+# tile's late arrival, its 5% late derate included, and the top then derates that arc early. At
+# FF, tile 5's drain_data[28] reads 210.4 ps in the view at 0.72 fF; the tile alone gives 213.3
+# ps late and 187.0 ps early (a sharp clk edge, derates of the tile's constraints), so the top's
+# hold check from a tile output reads about 10 ps too much. On the layout of release 1.3, flat
+# timing read tile 5 drain_data[28] -> u_drain/drain_word[28] at -1.4 ps in capture at FF, where
+# sign-off on the views read +6.4 ps (7.8 ps more), and the next paths from tile outputs at
+# +14.1 ps or more. Paths launched at a tile output are therefore held here to a margin of their
+# own at the fast corner, which covers those 7.8 ps and leaves about 4 ps. A top cell on such a
+# path takes the next slower threshold (SLVT to LVT to RVT): one cell a path and round, one step
+# a cell, the cell with the most setup slack first, and only where its setup slack stays at or
+# above the setup margin; else the swap is undone.
+set tile_hold_margin [expr {[info exists ::env(SWAP_TILE_HOLD_MARGIN)] ? $::env(SWAP_TILE_HOLD_MARGIN) : 12}]
+proc slower_master {master} {
+  foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+    if {[string match *$from $master]} {
+      return [[ord::get_db] findMaster [string range $master 0 end-[string length $from]]$to]
+    }
+  }
+  return NULL
+}
+proc setup_slack {pin} {
+  set slack [get_property $pin slack_max]
+  return [expr {[string is double -strict $slack] ? $slack : 1e9}]
+}
+set held {}
+for {set round 0} {$round < 8} {incr round} {
+  set short {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max $tile_hold_margin -group_path_count 1000 \
+                      -endpoint_path_count 1] {
+    set start [sta::sta_to_db_inst [get_cells -of_objects [[[$path_end path] start_path] pin]]]
+    if {[$start isBlock]} { lappend short $path_end }
+  }
+  if {![llength $short]} break
+  # The candidates of every short path are listed before any swap, since a swap times the
+  # design again and the path ends of the search do not outlive that.
+  set path_cells {}
+  foreach path_end $short {
+    set end_pin [[$path_end path] pin]
+    set end_inst [expr {[$end_pin is_top_level_port] ? "" : [sta::sta_to_db_inst [get_cells -of_objects $end_pin]]}]
+    set cells {}
+    foreach pin [[$path_end path] pins] {
+      if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {$inst eq $end_inst || [$inst isBlock] || [$inst isDoNotTouch]} continue
+      if {[[$inst getMaster] isSequential]} continue
+      set clock_cell 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set clock_cell 1 }
+      }
+      if {$clock_cell} continue
+      lappend cells [list $inst $pin]
+    }
+    lappend path_cells $cells
+  }
+  set round_swaps 0
+  foreach cells $path_cells {
+    set candidates {}
+    foreach cell $cells {
+      lassign $cell inst pin
+      if {[dict exists $held [$inst getName]] || [slower_master [[$inst getMaster] getName]] eq "NULL"} continue
+      lappend candidates [list [setup_slack $pin] $inst $pin]
+    }
+    foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+      lassign $candidate slack inst pin
+      set before [$inst getMaster]
+      $inst swapMaster [slower_master [$before getName]]
+      dict set held [$inst getName] 1
+      # Timed again in full: after swaps read by incremental timing, the same session once
+      # reported setup at -2019.8 ps where a new session read the database at +10.9 ps.
+      sta::delays_invalid
+      set after_slack [setup_slack $pin]
+      if {$after_slack < $::env(SWAP_SETUP_MARGIN)} {
+        $inst swapMaster $before
+        sta::delays_invalid
+        puts "HOLD undone [$inst getName]: setup [format %.1f $after_slack] ps"
+        continue
+      }
+      puts "HOLD [$inst getName] [$before getName] -> [[$inst getMaster] getName], setup [format %.1f $after_slack] ps"
+      incr round_swaps
+      break
+    }
+  }
+  puts "HOLD round $round: [llength $short] paths from tile outputs under $tile_hold_margin ps, $round_swaps cells"
+  if {!$round_swaps} break
+}
+foreach path_end [find_timing_paths -path_delay min -slack_max $tile_hold_margin -group_path_count 1000 -endpoint_path_count 1] {
+  set start [sta::sta_to_db_inst [get_cells -of_objects [[[$path_end path] start_path] pin]]]
+  if {![$start isBlock]} continue
+  puts [format "HOLD left %.1f ps %s -> %s" [sta::time_sta_ui [$path_end slack]] \
+    [get_full_name [[[$path_end path] start_path] pin]] [get_full_name [[$path_end path] pin]]]
+}
+
 set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
