@@ -62,18 +62,19 @@ for {set round 0} {$round < 4} {incr round} {
 }
 
 # HOLD AT THE TILE OUTPUTS
-# A tile view has one clock-to-output arc an output, which write_timing_model takes from the
-# tile's late arrival, its 5% late derate included, and the top then derates that arc early. At
-# FF, tile 5's drain_data[28] reads 210.4 ps in the view at 0.72 fF; the tile alone gives 213.3
-# ps late and 187.0 ps early (a sharp clk edge, derates of the tile's constraints), so the top's
-# hold check from a tile output reads about 10 ps too much. On the layout of release 1.3, flat
-# timing read tile 5 drain_data[28] -> u_drain/drain_word[28] at -1.4 ps in capture at FF, where
-# sign-off on the views read +6.4 ps (7.8 ps more), and the next paths from tile outputs at
-# +14.1 ps or more. Paths launched at a tile output are therefore held here to a margin of their
-# own at the fast corner, which covers those 7.8 ps and leaves about 4 ps. A top cell on such a
-# path takes the next slower threshold (SLVT to LVT to RVT): one cell a path and round, one step
-# a cell, the cell with the most setup slack first, and only where its setup slack stays at or
-# above the setup margin; else the swap is undone.
+# A tile view has one clock-to-output arc an output: write_timing_model takes the tile's latest
+# path without derates, scripts/view_checks.tcl adds what a 45 ps clk slew adds to the tile's
+# tree, and the top derates the arc early. At FF, tile 5's drain_data[28] reads 210.4 ps in the
+# view at 0.72 fF, 199.9 ps after the top's early derate, where the tile alone, with its derates
+# and the 9 ps slew that the top gives its clk pin at FF, reaches it at 189.0 ps at the earliest.
+# So the top's hold checks from tile outputs read about 10 ps too much. On the layout of release
+# 1.3, flat timing read tile 5 drain_data[28] -> u_drain/drain_word[28] at -1.4 ps in capture at
+# FF, where sign-off on the views read +6.4 ps (7.8 ps more), and the next paths from tile
+# outputs at +14.1 ps or more. Paths launched at a tile output are therefore held here to a
+# margin of their own at the fast corner, which covers those 7.8 ps and leaves about 4 ps. A top
+# cell on such a path takes the next slower threshold (SLVT to LVT to RVT): one cell a path and
+# round, one step a cell, the cell with the most setup slack first, and only where its setup
+# slack stays at or above the setup margin; else the swap is undone.
 set tile_hold_margin [expr {[info exists ::env(SWAP_TILE_HOLD_MARGIN)] ? $::env(SWAP_TILE_HOLD_MARGIN) : 12}]
 proc slower_master {master} {
   foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
