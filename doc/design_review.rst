@@ -414,6 +414,21 @@ and in the flow.
        north edge of every tile and plane while the detailed route runs
        (commit ``97996ad``).
      - Top sign-off routing on the release run (runs/hsr_release_run.rst).
+   * - L16
+     - Flat timing read hold -1.4 ps in capture at FF on tile 5's
+       ``drain_data[28]`` into ``u_drain``, where the top on the tile's
+       views read +6.4 ps. A view has one clock-to-output arc an output:
+       the tile's latest path without derates, plus what a 45 ps ``clk``
+       slew adds to the tile's tree. The top derates it early to 199.9 ps,
+       where the tile alone, with its derates and the 9 ps slew that the
+       routed top gives its ``clk`` pin at FF, reaches the output at 189.0
+       ps at the earliest.
+     - flow/hsr_top/vt_swap.tcl holds paths launched at a tile output to
+       12 ps at FF: a top cell on such a path takes the next slower
+       threshold where its setup slack stays above the swap's 10 ps margin
+       (commit ``5db639f``). The views were not changed.
+     - make flat-timing on the release 1.4 layout
+       (runs/hsr_release_1_4_run.rst).
 
 Release 1.1 review
 ------------------
@@ -514,8 +529,9 @@ Results so far
 Figures for R9 and R10, and the earlier readings in R12, are from the
 databases of earlier passes (runs/hsr_tile_rebuild.rst,
 runs/hsr_top_signoff.rst, runs/hsr_top_eco.rst). Those for R6, R11, R12 and
-L3 are from the release 1.3 run (runs/hsr_release_1_3_run.rst, "Release 1.3:
-the top's clock balanced at both corners"). R13 is the tile, which is unchanged, so its
+L3 are from the release 1.4 run (runs/hsr_release_1_4_run.rst, "Release 1.4:
+hold at the tiles' outputs held by the threshold swap"), where they equal
+release 1.3's but for the hold figures. R13 is the tile, which is unchanged, so its
 figures are from the release run, ``make signoff`` from an empty build
 folder (runs/hsr_release_run.rst). Top figures rest on the tile's views and
 the typical-only SRAM model, so they are estimates.
@@ -529,7 +545,7 @@ the typical-only SRAM model, so they are estimates.
      - result
    * - R6
      - Top sign-off, hold at FF in shift and capture
-     - Passes in every mode and corner, worst +2.9 ps at FF in shift and
+     - Passes in every mode and corner, worst +6.8 ps at FF in shift and
        capture.
        The flat capture-mode misses on ``reg_req`` and ``scan_en`` into
        ``u_regs`` came from the flat session's port reference; with the
@@ -544,7 +560,7 @@ the typical-only SRAM model, so they are estimates.
        input. Detailed route ended with no violation.
    * - R11
      - Flat timing (make flat-timing), physical report and top sign-off in
-       the release 1.3 run
+       the release 1.4 run
      - The tiles' flops lie -15.0 to +0.5 ps from the top's mean at SS and
        -9.1 to +3.1 ps at FF, within the 25 ps window, since the balance's
        delay lines are SLVT (release 1.2, with LVT lines: +4.4 to +29.3 ps
@@ -552,12 +568,13 @@ the typical-only SRAM model, so they are estimates.
        against 44.4 ps. Flat timing passes in every case but one: at SS
        func reads +8.4 ps from tile 3's drain (the top on the view +10.9
        ps), capture +65.0 ps on ``scan_en`` into tile 3 (view +71.7 ps) and
-       shift +67.2 ps; in capture at FF, hold on tile 5's ``drain_data[28]``
-       into ``u_drain`` reads -1.4 ps flat against +6.4 ps on the views.
-       That miss is listed in signoff/pending, so the top is not signed
-       off. Open.
+       shift +67.2 ps; hold at FF +3.2 ps inside tile 4, and +6.4 ps from
+       tile 5's ``drain_data[48]`` into ``u_drain`` in capture (+14.1 ps on
+       the views). Release 1.3 read -1.4 ps flat on ``drain_data[28]``
+       there, closed by the swap stage's hold margin at the tile outputs
+       (L16). Closed.
    * - R12
-     - Top sign-off IR in the release 1.3 run
+     - Top sign-off IR in the release 1.4 run
      - VDD 1.915% and VSS 1.439% against the top's 2.1% share, worst at
        the plane ``u_plane_bank1_view1`` (VDD) and over tile 7 (VSS). The
        first pass read 3.25% and 2.69%, the second 2.36% on VDD: rows
@@ -571,7 +588,7 @@ the typical-only SRAM model, so they are estimates.
      - 89.964 x 126.090 um (11,344 um2), aspect 1.402; 60.6% of the core in
        cells, 61.0% with taps, against 60% (-3/+5): passes. Closed.
    * - L3
-     - make physical-report and top sign-off in the release 1.3 run
+     - make physical-report and top sign-off in the release 1.4 run
      - The top's flops sit 634.0 / 682.9 / 751.0 ps down the ``clk`` tree at
        SS (skew 117.1 ps), and each port path carries 5% OCV on that latency.
        Sign-off's slack and clocks checks pass with it (port skew 18.1 ps,

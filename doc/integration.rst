@@ -137,8 +137,8 @@ around the mean ("Sculpin-HSR plan", section Output timing).
      - 263.6 / 289.8 / 328.3 ps, 64.7 ps
      - 153.1 / 169.5 / 203.1 ps, 50.0 ps
 
-The figures are those of make physical-report in the release 1.3 run
-(runs/hsr_release_1_3_run.rst, "Release 1.3: the top's clock balanced at both corners"), at
+The figures are those of make physical-report in the release 1.4 run
+(runs/hsr_release_1_4_run.rst, "Release 1.4: hold at the tiles' outputs held by the threshold swap"), at
 the registers' clock pins from the block's clock pin. Skew is max minus min
 without derates. The spread of the top's ``clk`` tree is partly on purpose,
 since useful skew sets some flops later (21 in that run's ECO stage). The
@@ -416,15 +416,13 @@ with the tile drawing its own run's power.
 Results at hand-off
 -------------------
 
-The top's figures below are those of the release 1.3 run, ``make
-own-checks`` at commit ``04ee0a6`` (runs/hsr_release_1_3_run.rst), and the
+The top's figures below are those of the release 1.4 run, ``make
+own-checks`` at commit ``10c2959`` (runs/hsr_release_1_4_run.rst), and the
 tile's those of release 1.2's ``make signoff`` (runs/hsr_release_1_2_run.rst),
 since the tile has not changed. The tile gives SIGNOFF PASS with 27 checks
 and the top SIGNOFF PASS with 29. reset-sim, scan-sim, scan-capture-sim,
 physical-report (the tile clock window included, section Insertion delay),
-shift-ir and ir-maps pass. flat-timing fails on one hold path in capture at
-FF (-1.4 ps, below), which is listed in signoff/pending, so the top is not
-signed off until it is closed.
+shift-ir, ir-maps and flat-timing pass.
 
 .. list-table::
    :header-rows: 1
@@ -442,12 +440,12 @@ signed off until it is closed.
      - +399.9 / +911.6 ps
      - sign-off slack
    * - hold, FF / SS / TT, every mode
-     - +6.4 / +28.6 / +15.9 ps
+     - +6.8 / +28.6 / +15.9 ps
      - +4.5 / +21.4 / +12.7 ps
      - sign-off slack
    * - flat timing, worst setup SS / hold FF
-     - +8.4 ps (func) / **-1.4 ps** (capture, tile 5's ``drain_data[28]``
-       into ``u_drain``; +6.4 ps on the views)
+     - +8.4 ps (func) / +3.2 ps (func and capture, inside tile 4); from
+       tile outputs into the top +6.4 ps (capture; +14.1 ps on the views)
      -
      - make flat-timing
    * - tile clock window (25 ps), func
@@ -630,13 +628,24 @@ Known limits
   tile 3 where the view gives +71.7 ps. The view's ``scan_en`` check assumes a 30 ps transition at the
   pin, and the top's tree gives more (42.5 ps in runs/hsr_views.rst). A chip
   flow on the views should keep that margin into the tiles.
+* The tile's views read hold from a tile output about 10 ps more than the
+  tile gives at FF. write_timing_model writes one clock-to-output arc an
+  output, from the tile's latest path, and the view adds what a 45 ps
+  ``clk`` slew adds to the tile's tree, where the routed top gives the pin
+  about 9 ps at FF; after the top's early derate, tile 5's ``drain_data[28]``
+  reads 199.9 ps, where the tile alone reaches it at 189.0 ps at the
+  earliest. On release 1.3's layout flat timing read 7.8 ps less hold than
+  the views on that path (-1.4 against +6.4 ps). The top's threshold swap
+  holds paths launched at a tile output to 12 ps at FF
+  (flow/hsr_top/vt_swap.tcl), and make flat-timing checks the result. A
+  chip flow on the views should keep such a margin at the tiles' outputs.
 * The top's registers sit about 683 ps down its ``clk`` tree at SS, and each
   port path carries 5% OCV on that latency. The trunk was not shortened.
 * The shift-to-capture sequence passes in simulation on the netlists of the
-  release 1.3 run. The faulty order fails on tiles 6 and 7 and on 2 of the
+  release 1.4 run. The faulty order fails on tiles 6 and 7 and on 2 of the
   71 core flops fed from ``scan_clk3`` flops, and nowhere else.
 * No sequence is specified for changing ``test_mode``. It is held static in
   each mode and is never timed.
 * Figures above that name records of earlier passes are of those
-  databases. runs/hsr_release_1_3_run.rst gives those of the current
+  databases. runs/hsr_release_1_4_run.rst gives those of the current
   layout, with the tile's unchanged from runs/hsr_release_run.rst.

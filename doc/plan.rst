@@ -718,8 +718,8 @@ As built
 --------
 
 The planned figures above are replaced here by measured ones. The top's
-come from the release 1.3 run (runs/hsr_release_1_3_run.rst, "Release 1.3:
-the top's clock balanced at both corners"). The tile is unchanged, so its figures are those of
+come from the release 1.4 run (runs/hsr_release_1_4_run.rst, "Release 1.4:
+hold at the tiles' outputs held by the threshold swap"). The tile is unchanged, so its figures are those of
 the release run, ``make signoff`` from an empty build folder
 (runs/hsr_release_run.rst). The derivations are those that
 flow/hsr_tile/floorplan.tcl and flow/hsr_top/floorplan.tcl compute from

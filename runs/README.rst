@@ -354,3 +354,12 @@ fakeram7_256x34 model, so they are estimates.
      - 0 router violations, DRC clean
      - 4,369
      - Release 1.3: the top's clock balanced at both corners (hsr_release_1_3_run.rst)
+   * - top, release 1.4: ``make top-gds`` of commit ``5db639f`` (11_vt and GDS again, the swap stage's hold margin at tile outputs) and ``make own-checks`` of ``10c2959``
+     - GDS; top SIGNOFF PASS (29 checks); every own check passes, flat timing included (hold +3.2 ps flat at FF, inside tile 4)
+     - +10.9
+     - 0
+     - +6.8
+     - release 1.3's route
+     - 0 router violations, DRC clean
+     - 4,369
+     - Release 1.4: hold at the tiles' outputs held by the threshold swap (hsr_release_1_4_run.rst)

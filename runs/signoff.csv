@@ -18,7 +18,7 @@ hsr_top,core_area_um2,118810
 hsr_top,die_area_um2,120505
 hsr_top,excepted_endpoints,2175
 hsr_top,exceptions,17
-hsr_top,hold_slack_ns,0.006422
+hsr_top,hold_slack_ns,0.006769
 hsr_top,max_delays_ns,3.3889
 hsr_top,period_ns,0.8889
 hsr_top,power_mw,175.418

@@ -12,32 +12,32 @@ at 1.125 GHz.
 
 ![Routed top](runs/hsr_top_route.png)
 
-Release 1.3 is the current design: release 1.2's sources and tile, with
-the top laid out again from its clock tree stage, where the delay lines that
-balance the tiles against the top's own flops are now SLVT so that the
-balance made at SS holds at FF. `make top-gds` and `make own-checks` at
-commit `04ee0a6` built the top from its tree to GDS and gave SIGNOFF PASS
-on the top (29 checks); the tile is release
-1.0's (built at `abd5e2b`) and its sign-off is release 1.2's, SIGNOFF PASS
-with 27 checks in `make signoff` of `402ecb5`, since no tile input changed.
-The tile clock window that release 1.2 missed at FF is met: the tiles'
-flops lie -9.1 to +3.1 ps from the top's `clk` mean at FF and -15.0 to +0.5
-ps at SS, against 25 ps. One own check fails: make flat-timing reads -1.4
-ps of hold in capture at FF on tile 5's drain into the top, where the top
-on the tile's views reads +6.4 ps, so **the top is not signed off**;
-signoff/pending lists the miss. Top figures rest on Liberty views of the tile and
-on the typical-only fakeram7_256x34 model, so they are estimates. The run
-is recorded in runs/hsr_release_1_3_run.rst.
+Release 1.4 is the current design: release 1.3's routed top, whose
+threshold swap stage now also keeps a hold margin at the tiles' outputs,
+on release 1.2's sources and release 1.0's tile. `make top-gds` at commit
+`5db639f` ran the swap stage and GDS again, and `make own-checks` at
+`10c2959` gave SIGNOFF PASS on the top (29 checks) with every own check
+passing, flat timing included. The top's `signoff run --release`, in a
+clean clone at `10c2959` with its own `--out`, gave SIGNOFF PASS with 30
+checks, its planted flat-timing fault caught, so **the top is signed off**
+at release 1.4. A correction of a comment (`87453d6`) rebuilt the same
+layout, and the top's sign-off passed again on it. The tile's sign-off is release 1.2's, SIGNOFF PASS with 27
+checks in `make signoff` of `402ecb5`, and its `--release` run passed in
+release 1.0; no tile input has changed since. Top figures rest on Liberty
+views of the tile and on the typical-only fakeram7_256x34 model, so they
+are estimates. The run is recorded in runs/hsr_release_1_4_run.rst.
 
 ## Targets and results
 
-Every figure below is release 1.3's, from its run
-(runs/hsr_release_1_3_run.rst): the top's sign-off and the own checks in
-`make own-checks` at commit `04ee0a6`. The tile's figures are release 1.0's
+Every figure below is release 1.4's, from its run
+(runs/hsr_release_1_4_run.rst): the top's sign-off and the own checks in
+`make own-checks` at commit `10c2959`. The tile's figures are release 1.0's
 tile, signed off in release 1.2's `make signoff` of `402ecb5`.
 runs/signoff.csv holds the figures that `signoff run --record` wrote. The
-pictures in runs/ (routed top and tile, the top's clock tree, the four IR
-maps) are of the same runs.
+IR maps in runs/ are of the same run; the pictures of the routed top and
+its clock tree are of release 1.3's layout, which differs from release
+1.4's only in the threshold of two cells of the same footprint, and the
+tile's are of release 1.0's tile.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -46,10 +46,10 @@ maps) are of the same runs.
 | tile setup | no violation, 27 ps uncertainty | +23.8 ps func SS; TT +210.7 (output paths; register paths +245.1), FF +245.4 (register +356.4); capture SS +399.9, shift SS +911.6 | tile sign-off |
 | tile hold | 8 ps uncertainty | +4.5 ps at FF, +21.4 SS, +12.7 TT, every mode | tile sign-off |
 | top setup (estimate) | as the tile | +10.9 ps func SS, +149.2 TT, +190.6 FF; capture SS +71.7, shift SS +74.6 | top sign-off |
-| top hold (estimate) | as the tile | +8.5 ps func FF, +6.4 capture FF, +6.8 shift FF; +28.6 SS, +15.9 TT | top sign-off |
+| top hold (estimate) | as the tile | +8.5 ps func FF, +6.8 capture FF, +6.8 shift FF; +28.6 SS, +15.9 TT | top sign-off |
 | TNS | 0 | 0 in every mode and corner at both levels | sign-off slack |
 | slew | 0.32 ns | tile 0.243 ns, top 0.314 ns at SS | sign-off electrical |
-| flat timing | | **fails** in capture at FF: hold -1.4 ps flat on tile 5 `drain_data[28]` into `u_drain` (the top on the tile's views +6.4); every other case passes: func SS setup +8.4 ps flat (view +10.9), capture SS +65.0 (view +71.7), shift SS +67.2 (view +74.6); hold at FF +3.2 func (inside tile 4), +6.8 shift | make flat-timing |
+| flat timing | | passes in every mode and corner: setup at SS +8.4 ps func (the top on the tile's views +10.9), +65.0 capture (view +71.7), +67.2 shift (view +74.6); hold at FF +3.2 ps func and capture (inside tile 4), +6.8 shift; from tile outputs into the top at FF +6.4 ps in capture (view +14.1) | make flat-timing |
 | static IR, functional | top 2.1%, tile 0.3% at 1 x | tile VDD 0.136%, VSS 0.134%; top VDD 1.915%, VSS 1.439% (estimate) | sign-off ir |
 | static IR, shift | top 2.625%, tile 0.375% at 1.25 x shift | tile VDD 0.173%, VSS 0.207%; top VDD 2.202%, VSS 2.123% (estimate) | make shift-ir |
 | power (TT, workload) | | tile 16.64 mW, top 175.4 mW (estimate) | sign-off power |
@@ -65,6 +65,19 @@ maps) are of the same runs.
 | mutants | | tile 29 of 30 caught (see "Closed and open"), top 30 of 30 (one set aside by the command) | sign-off mutants |
 
 ## Closed and open
+
+Closed in release 1.4 (runs/hsr_release_1_4_run.rst):
+- Flat timing passes in every mode and corner. In release 1.3 it read -1.4
+  ps of hold in capture at FF on tile 5's `drain_data[28]` into
+  `u_drain/drain_word[28]`, where the top on the tile's views read +6.4
+  ps. The cause is in the views: each tile output has one clock-to-output
+  arc, the tile's latest path plus what a 45 ps `clk` slew adds, which the
+  top derates early to 199.9 ps on that output, where the tile reaches it
+  at 189.0 ps at the earliest at FF. The top's threshold swap
+  (flow/hsr_top/vt_swap.tcl) now holds paths launched at a tile output to
+  12 ps at FF by slower thresholds on their top cells; it took two buffers
+  of that path from LVT to RVT, with over 120 ps of setup left through
+  them. The row left signoff/pending.
 
 Closed in release 1.3 (runs/hsr_release_1_3_run.rst):
 - The tile clock window (L3, R11) holds at both corners. The branches to
@@ -116,19 +129,14 @@ runs/hsr_top_window.rst, runs/hsr_release_run.rst):
 - Each own check (reset-sim, the floorplan rules, scan-sim, physical-report,
   shift-ir, flat-timing) is seen to fail on a bad input: a `[[fault]]` in its
   level's configuration plants a patch or a damaged built file, and the
-  command counts it caught (runs/hsr_own_check_faults.rst). The five tile faults were caught in a whole `signoff run --release` of the tile in release 1.0 (SIGNOFF PASS, 29 checks), and the top's flat-timing fault in a whole `signoff run --release` of the top in release 1.0's layout (SIGNOFF PASS, 31 checks, at `d1f25cb`). On release 1.2's layout the top's `--release` run did not finish before that session ended; on release 1.3's, see its section.
+  command counts it caught (runs/hsr_own_check_faults.rst). The five tile faults were caught in a whole `signoff run --release` of the tile in release 1.0 (SIGNOFF PASS, 29 checks), and the top's flat-timing fault in a whole `signoff run --release` of the top in release 1.0's layout (SIGNOFF PASS, 31 checks, at `d1f25cb`). On release 1.2's layout the top's `--release` run did not finish before that session ended; on release 1.3's it failed on faults alone, since flat timing failed on the clean copy; on release 1.4's it passed (SIGNOFF PASS, 30 checks, at `10c2959`).
 
 Open:
-- Flat timing fails on one hold path in capture at FF: tile 5's
-  `drain_data[28]` into `u_drain/drain_word[28]` reads -1.4 ps flat, +6.4
-  ps in sign-off on the tile's views. The SLVT line at the core root comes
-  after the core clock mux, so in the test modes it sets the top's flops
-  later at FF (capture mean 416.3 ps, release 1.2 390.3) while the tiles
-  take their scan clocks without a line. Why flat timing reads 7.8 ps less
-  than the views there was not traced. Listed in signoff/pending; the top
-  is not signed off until it is closed, which needs a hold cell on that
-  input (or a larger hold margin on tile outputs) and the top's sign-off and
-  checks again.
+- The tile's views read hold from a tile output about 10 ps more than the
+  tile gives at FF (see "Closed in release 1.4"). The views were not
+  changed; the swap stage's 12 ps margin at the tile outputs and make
+  flat-timing stand in for them. The hand-off's tile views also have one
+  clock-to-output arc an output (doc/integration.rst, Known limits).
 - Setup margins are still small: +10.9 ps at SS in sign-off (tile 3's
   drain into the top), +8.4 ps on the same path in flat timing.
 - With Verilator's random reset, the flags that gate the RTL assertions
@@ -152,8 +160,8 @@ Open:
 
 ## Release 1.0
 
-Release 1.0 is commit `4665211`, tagged `v1.0`; its sources build it from
-that tag. `make signoff` ran from a clean checkout of commit `97996ad` with
+Release 1.0 is commit `4665211`; its sources build it from that commit
+(the tag `v1.0` made then is not in this repository). `make signoff` ran from a clean checkout of commit `97996ad` with
 build/ empty and built both levels to GDS; the own checks ran from
 `4665211` on that build folder. Results: SIGNOFF PASS at both levels, every
 own check passing, nothing pending; `signoff run --release` SIGNOFF PASS on
@@ -191,12 +199,34 @@ Release 1.3 is release 1.2 with the top laid out again from its clock tree
 stage (6_cts to 11_vt); the only changed input is
 flow/hsr_top/balance_clocks.tcl (commit `04ee0a6`), whose delay lines are
 now SLVT. `make top-gds` and `make own-checks` at `04ee0a6` are described
-at the head of this file and in runs/hsr_release_1_3_run.rst. `make handoff` on the same build folder wrote and read back
+in runs/hsr_release_1_3_run.rst; flat timing failed on one capture hold
+path at FF, closed in release 1.4. `make handoff` on the same build folder wrote and read back
 the views of both levels (HANDOFF PASS). The top's `signoff run --release`
 (a clean clone at `d385586`, its own `--out`) gave SIGNOFF FAIL on faults
 alone: the planted flat-timing fault needs flat timing to pass on the clean
 copy first, and it fails there on the capture hold at FF.
 It is not tagged, since the top is not signed off.
+
+## Release 1.4
+
+Release 1.4 is release 1.3 with the top's threshold swap stage (11_vt) run
+again on the same routed 10_eco; the only changed input is
+flow/hsr_top/vt_swap.tcl (commit `5db639f`), whose new hold pass took two
+buffers on tile 5's drain into `u_drain` from LVT to RVT. `make top-gds`
+at `5db639f` and `make own-checks` at `10c2959` are described at the head
+of this file and in runs/hsr_release_1_4_run.rst. `make handoff` at
+`10c2959` wrote and read back the views of both levels (HANDOFF PASS). The
+top's `signoff run --release` (a clean clone at `10c2959`, its own
+`--out`) gave SIGNOFF PASS with 30 checks: the planted flat-timing fault
+was caught (`FLAT FAIL setup_wns`), and lock is not applicable in a
+clone. Commit `87453d6` corrects only a comment of the swap stage; `make
+top-gds` at `87453d6` wrote the same netlist, DEF, database and SPEF byte
+for byte, and a GDS whose records equal the signed-off one's apart from
+its write times. Since the hand-off takes only a GDS that sign-off read,
+`make signoff-top` ran again at `87453d6` on that GDS (SIGNOFF PASS, 29
+checks, every figure as before) and `make handoff` after it
+(HANDOFF PASS). Release 1.4's sources are those of `87453d6`; later commits
+change only documents and records. No tag was made.
 
 ## Tools and test
 
@@ -221,7 +251,8 @@ flat-timing and ir-maps. A failing check does not stop the others, and
 make's status reports it. In release 1.2's run the top took about two hours
 from its views to GDS on 15 cores, beside the tile's sign-off, and the
 checks about fifty minutes; in release 1.3's, 2 h 20 min from the tile views
-to GDS and 1 h 20 min for the checks; the tile takes about an hour to GDS. `make
+to GDS and 1 h 20 min for the checks; in release 1.4's, 1 h 32 min for the
+checks; the tile takes about an hour to GDS. `make
 handoff` then writes the views of both levels into build/handoff/ with a
 manifest and reads each back. Stages can be run alone, from `make
 tile-synth` to `make tile-gds` (and `make tile-eco`) and `make top-views` to
