@@ -565,7 +565,7 @@ the typical-only SRAM model, so they are estimates.
        -9.1 to +3.1 ps at FF, within the 25 ps window, since the balance's
        delay lines are SLVT (release 1.2, with LVT lines: +4.4 to +29.3 ps
        at FF, tiles 2 and 3 over). The top's port skew reads 18.1 ps at SS
-       against 44.4 ps. Flat timing passes in every case but one: at SS
+       against 44.4 ps. Flat timing passes in every case: at SS
        func reads +8.4 ps from tile 3's drain (the top on the view +10.9
        ps), capture +65.0 ps on ``scan_en`` into tile 3 (view +71.7 ps) and
        shift +67.2 ps; hold at FF +3.2 ps inside tile 4, and +6.4 ps from
